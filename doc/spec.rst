@@ -29,7 +29,12 @@ Lanes (``LANES``)              1 or 2, one output pixel a cycle each
 Memories                       six RM_IHPSG13_1P_1024x64_c2_bm_bist
 Core clock ``clk``             9.71 ns (103 MHz)
 APB clock ``pclk``             40 ns, asynchronous to ``clk``
+Planned size                   31,000 placed cells at ``LANES`` = 2
 =============================  =================================================
+
+The ports, the registers and every outcome that a testbench can observe are
+given in the interface specification. This document gives the function, the
+structure and the physical plan.
 
 2 Arithmetic
 ============
@@ -112,8 +117,10 @@ kept unsigned.
 
 A pixel is taken in every ``clk`` cycle in which ``in_valid`` is high. There
 is no back-pressure. ``in_frame`` marks the first pixel of a subframe and
-carries its phase on ``in_phase``. ``in_line`` marks the first pixel of every
-other line. Pixels arrive in raster order, 64 lines of 64 pixels.
+carries its phase on ``in_phase``. ``in_line`` marks the first pixel of each
+line after the first, since the first line starts with ``in_frame``.
+``in_line`` is not looked at on a pixel that carries ``in_frame``. Pixels
+arrive in raster order, 64 lines of 64 pixels.
 
 3.2 Frame sequence
 ------------------
@@ -130,7 +137,7 @@ takes at most 96 cycles after its last pixel.
 Each error sets a sticky bit in ``ERRORS``, aborts the current frame
 (section 5.3) and makes the input wait for phase 0. A pixel that raises an
 error and carries ``in_frame`` with phase 0 starts the new frame at once,
-except for ``GAP``.
+except for ``GAP``. The errors and their causes are listed below.
 
 ===============  ===================================================================
 Bit              Cause
@@ -147,21 +154,80 @@ Bit              Cause
 4 Output
 ========
 
+4.1 Beat order
+--------------
+
 The lanes sweep the frame in row pairs. Beat n of a frame carries pixel
 (2i, c) in ``out_data[15:0]`` and pixel (2i+1, c) in ``out_data[31:16]``, for
 row pair i = n / 128 and column c = n mod 128. ``out_frame`` is high on beat
 0. With two lanes a beat can come every cycle, with one lane every second
 cycle.
 
+For each column the window needs frame rows 2i-2 to 2i+3, which are subframe
+rows i-1, i and i+1 of all four banks. A 64-bit word covers four columns of
+one parity, so each bank gives three words per eight columns, 37.5% of its
+port. The row pair order keeps that load equal on every bank. A raster order
+with the two lanes side by side was rejected because it needs three reads in
+four cycles from one bank on every other row, which with the interleaver's
+writes fills the port of bank 3 and stalls the lanes.
+
+4.2 Row interlock
+-----------------
+
 Row pair i starts only once row min(i+1, 63) of subframe 3 of the same frame
 is in phase bank 3. The lanes hold ``out_valid`` low while they wait, so a slow
 or paused input never lets them read a row before it is written.
+
+4.3 Drain
+---------
+
+At full load the interlock first releases about 130 cycles into subframe 3.
+Row 1 of subframe 3 is complete after 128 pixels, and the corrector and
+interleaver add a few cycles. A row pair then takes about 132 cycles with two
+lanes (128 beats and about four cycles of window fill) and about 260 with one.
+The input delivers a subframe row every 64 cycles, so the lanes fall behind
+the writer and the interlock does not engage again. With a slower input it
+engages on every row pair, but once the last pixel has arrived at most two row
+pairs remain.
+
+The estimates below count from the first pixel of subframe 3, whose last
+pixel comes 4,095 cycles later. The lane pipeline adds about 10 cycles to the
+last beat.
+
+============================  ======================  ======================
+Quantity                      Two lanes               One lane
+============================  ======================  ======================
+Interlock release             about 130               about 130
+Sweep of 64 row pairs         64 x 132 = 8,448        64 x 260 = 16,640
+Last beat                     about 8,590             about 16,780
+After the last pixel          about 4,500             about 12,700
+Bound                         4,608                   12,800
+============================  ======================  ======================
+
+These figures are estimates and are replaced by the testbench's measured
+``drain_cycles`` once it runs. The margin of about 100 cycles is the whole
+allowance for grant delays on the phase banks, so the window fetch must
+absorb a one-cycle delay of a bank read behind an interleaver write without
+losing a beat.
+
+With two lanes the last beat leaves about 4,200 cycles before the next
+frame's subframe 0 can start writing bank 0. With one lane the drain is
+longer than the 8,704-cycle settle gap, and the next frame's subframe 0
+starts while about 15 row pairs remain. The writer reaches row 62 of bank 0,
+which the last row pair reads, about 3,970 cycles after that subframe's first
+pixel, when the lanes are finishing that row pair, so the margin is a few tens
+of cycles at best. ``EARLY_FRAME`` as stated in section 3.3 would also abort
+every such frame. One-lane operation at full load is therefore open in this
+revision.
 
 5 Memories and port schedule
 ============================
 
 5.1 Macros
 ----------
+
+Every memory is one RM_IHPSG13_1P_1024x64_c2_bm_bist macro. The table gives
+each instance and its users.
 
 ========  =================  ==================================================
 Instance  Content            Accesses
@@ -190,6 +256,25 @@ and bank 3 also takes one interleaver write in four cycles while subframe 3
 arrives, 62.5% in all. Port C is left at least one cycle in four on every
 macro.
 
+The schedule of every port at full rate is given below. A pixel group is the
+four cycles in which pixels with columns 4j to 4j+3 arrive.
+
+====================  ==========================  ==========================  ===========  ==============================
+Macro                 Port A                      Port B                      Port C       Load at full rate
+====================  ==========================  ==========================  ===========  ==============================
+u_gain                corrector read, 1 a group   unused                      APB window   25% while a subframe arrives
+u_offset              corrector read, 1 a group   updater read and write,     APB window   75% while a subframe arrives
+                                                  1 each a group, one row
+                                                  behind
+u_phase0 to u_phase3  interleaver write while     lane fetch during the       APB window   25% while subframe p arrives,
+                      subframe p arrives,         drain, 3 words per 8                     37.5% during the drain,
+                      1 a group                   beats                                    62.5% on bank 3 while both run
+====================  ==========================  ==========================  ===========  ==============================
+
+The gain and offset reads of a
+group go out together on port A in the cycle in which the group's first
+pixel is taken.
+
 5.3 Frame abort
 ---------------
 
@@ -197,7 +282,21 @@ A tag error, ``CTRL.EN`` falling, BIST entry and a core reset abort the
 current frame. The lanes stop at once, drop the beats that remain, clear the
 row interlock and restart at row pair 0 with the next frame, whose first beat
 carries ``out_frame``. A frame that ends early is therefore shorter than 8,192
-beats, and the formatter discards it.
+beats, and the formatter discards it. The corrector, updater and interleaver
+drop the pixels in flight, and the updater drops every offset update not yet
+written, those of row 63 included. An offset word is therefore either updated
+or left as it was, never half written.
+
+5.4 Read capture and BIST branch
+--------------------------------
+
+Macro read data (clock to ``A_DOUT`` is 7.3 to 7.6 ns at the slow corner) is
+captured at the macro's pin edge and moves across the block in the next
+cycle. Each ``A_DOUT`` bit also drives one ``sg13g2_buf_1`` at the pin
+(``g_bist_buf``), which feeds the BIST read multiplexer and nothing else.
+These buffers are kept through synthesis and placement because the BIST read
+timing exception starts at their outputs (section 6.6). ``A_DLY`` is tied
+high.
 
 6 Clocks, resets and modes
 ==========================
@@ -205,21 +304,31 @@ beats, and the formatter discards it.
 6.1 Clocks
 ----------
 
-=======  =======  ===================  ===========================================
-Clock    Port     Period               Domain
-=======  =======  ===================  ===========================================
-clk      clk      9.71 ns (func)       datapath, register file, macros' A_CLK
-                  40 ns (shift)
-pclk     pclk     40 ns                APB slave, BIST access (A_BIST_CLK)
-=======  =======  ===================  ===========================================
+The block has two clock ports, both at the north edge. The macros' BIST clock
+is ``pclk`` behind a gate.
+
+==============  =======  ===================  ===========================================
+Clock           Port     Period               Domain
+==============  =======  ===================  ===========================================
+clk             clk      9.71 ns (func)       datapath, register file, macros' A_CLK
+                         40 ns (shift)
+pclk            pclk     40 ns                APB slave, BIST access
+A_BIST_CLK      pclk     40 ns                macros' BIST port, gated by ``bist_en``
+==============  =======  ===================  ===========================================
+
+The clocks are asynchronous. Setup uncertainty is 0.29 ns and hold
+uncertainty 0.05 ns in both modes.
 
 6.2 Resets
 ----------
 
 ``rst_n`` and ``presetn`` are active low. Each is asserted asynchronously at
 a two-flop synchronizer and released on its own clock. The logic behind it
-uses the synchronized reset synchronously, and every clock gate is enabled
-while its reset is active.
+uses the synchronized reset synchronously, and every clock gate in front of
+flops with a reset is enabled while that reset is active. Pure data registers
+that are always loaded before a reset valid flag lets them be used (the
+capture registers, the held APB request and the lane data pipeline) may go
+without reset.
 
 A core reset (``rst_n``) clears the input, the pipeline, the lanes, the
 register file and the BIST sequencer, and leaves the maps as they are. Pixels
@@ -228,6 +337,168 @@ are dropped during it. An APB reset (``presetn``) clears the APB slave and the
 
 The minimum length of ``rst_n`` is 8 ``clk`` cycles, and of ``presetn`` 4
 ``pclk`` cycles.
+
+The effect of each reset alone is summarized below.
+
+===================  =========================================  =========================================
+Part                 ``rst_n`` alone                            ``presetn`` alone
+===================  =========================================  =========================================
+Pipeline, lanes      cleared, frame aborted, then wait for       keep running
+                     phase 0
+Registers            reset values                               unchanged
+Maps, phase banks    unchanged                                  unchanged
+APB slave            keeps running, sees ready low              cleared, request dropped, PREADY low
+Core acknowledge     kept until the request falls               dropped when the request falls
+BIST sequencer       cleared (restriction in section 8.3)       unchanged
+``pclk`` BIST side   unchanged                                  cleared, ``A_BIST_MEN`` off
+===================  =========================================  =========================================
+
+The minimum lengths cover the needs listed below. The core's are counted in
+``clk`` cycles from the fall of ``rst_n``.
+
+=============================================================  ==========
+Need of ``rst_n``                                              Cycles
+=============================================================  ==========
+Gate latches take the reset enable in the next low phase       1
+First edge through root and leaf gates clears every flop       1
+Request raised before the reset reaches the register file      3
+=============================================================  ==========
+
+A leaf gate's latch is transparent while its clock is low, and that clock is
+held low while the root gate above it is off, so both levels open for the
+same edge. A request raised before the reset arrives within the 9.71 ns bound
+and two synchronizer edges, so with 8 cycles it is always seen during the
+reset. Ready then stays low after the reset, and the transfer completes with
+PSLVERR unless the core acknowledged it before the reset. Ready stays low for
+the reset and at least three more cycles (two to release the synchronizer,
+one to see the request low), at least 107 ns, so every core reset is sampled
+low by at least two ``pclk`` edges.
+
+The APB reset's needs are counted in ``pclk`` edges from the fall of
+``presetn``.
+
+=============================================================  ==========
+Need of ``presetn``                                            Edges
+=============================================================  ==========
+Gate latch opens, then the slave's request clears              2
+Core sees the request fall and drops its acknowledge           1
+Fall of the acknowledge through the ``pclk`` synchronizer      2
+=============================================================  ==========
+
+The acknowledge of the old transfer is therefore low at the slave by edge 5.
+After ``presetn`` rises the synchronizer holds the slave in reset for two more
+edges, so with a length of L cycles its first active edge is edge L + 3 or
+later. The slave must not see an old acknowledge as the answer to a new
+request, which needs L + 3 > 5. L = 4 leaves one edge of margin.
+
+6.3 Modes and scan
+------------------
+
+The two modes are fixed names used by the limits and the constraints.
+
+========  ===========  ========  ===============
+Mode      ``clk``      ``pclk``  Held
+========  ===========  ========  ===============
+func      9.71 ns      40 ns     ``scan_en`` = 0
+shift     40 ns        40 ns     ``scan_en`` = 1
+========  ===========  ========  ===============
+
+Scan is full scan with ``sg13g2_sdfrbp_1``, eight chains (``scan_in[7:0]``,
+``scan_out[7:0]``), chain 7 for the ``pclk`` domain, stitched by placement.
+Scan outputs are forced low while ``scan_en`` is low. No chain ends on the
+first stage of a synchronizer.
+
+6.4 Clock gating
+----------------
+
+Clock gating has two levels, and every gate is an ``msr_clock_gate`` whose
+test enable is ``scan_en`` unless stated. The gates are listed below.
+
+=====================  ================================  ===========================================
+Gate                   Clock and place                   Enable
+=====================  ================================  ===========================================
+Front-end root         ``clk``, ``u_front_gate`` in      corrector, updater or interleaver awake,
+                       the top level                     a pixel, a frame abort, reset
+Deconvolution root     ``clk``, at the input of          drain busy, a frame abort, reset
+                       ``msr_deconv``
+Register file root     ``clk``, at the input of          an APB access, a window access, an
+                       ``msr_regfile``                   acknowledge to clear, a status event, reset
+Leaf gates             below a root gate, one per        the group's own load enable, or reset
+                       register group with an enable
+Macro clock            ``clk``, one per ``msr_sram``     a request on any port of that macro
+Capture clock          ``clk``, one per ``msr_sram``     a read started in the previous cycle
+BIST clock             ``pclk``, in ``msr_bist``         ``bist_en``, test enable tied low
+=====================  ================================  ===========================================
+
+A root gate runs only while its group has work and stands where a
+distribution buffer would be. At least 90% of core flops are gated. The
+free-running ones are kept to about 100, namely the input register, the
+synchronizers, the BIST sequencer and the root gates' enable logic. Operand
+isolation is done only by register enables, never by gates on the multiplier
+paths. The BIST clock gate has no test enable, so that scan shift never clocks
+the macros' BIST ports.
+
+6.5 Clock tree
+--------------
+
+The clock enters in the north pin channel (section 10.3) and is carried by a
+built trunk to the central band, where the root gates feed the leaf gates and
+their trees. Insertion delay must stay at or below 2.7 ns and skew at or below
+0.6 ns at the slow corner, over every flop and macro clock pin. The budget
+below is split along that path.
+
+===============================  =============
+Segment                          Slow corner
+===============================  =============
+Pin and trunk to the band        0.6 to 0.8 ns
+Root gate                        0.3 to 0.4 ns
+Leaf gate                        0.3 to 0.4 ns
+Leaf tree                        0.65 to 0.95 ns
+Total                            1.85 to 2.55 ns
+===============================  =============
+
+The macros' ``A_CLK`` pins are scheduled about 0.3 ns before the capture
+registers, within the skew limit, because the memory read path is the
+tightest (section 11.1). The port registers are kept near the tree's mean
+arrival, so the insertion delay drops out of the port budgets.
+
+6.6 Crossings
+-------------
+
+Every crossing between ``clk`` and ``pclk`` and every asynchronous input is
+bounded by ``set_max_delay`` 9.71 ns with ``-ignore_clock_latency``, and its
+hold check is cut. The crossings are listed below.
+
+============================  ===========  ===========================================
+Signal                        Direction    Scheme
+============================  ===========  ===========================================
+``apb_req``                   pclk to clk  two-flop synchronizer
+``apb_addr``, ``apb_write``,  pclk to clk  held stable while the request is high
+``apb_wdata``, ``apb_strb``
+``core_ack``                  clk to pclk  two-flop synchronizer
+``core_rdata``,               clk to pclk  held stable while the acknowledge is high
+``core_slverr``
+``core_ready``                clk to pclk  two-flop synchronizer
+``bist_en``                   pin to clk   two-flop synchronizer
+``bist_ready``                clk to pclk  two-flop synchronizer
+``bist_go``                   pclk to clk  two-flop synchronizer
+BIST read branch              clk to pclk  launched on ``A_BIST_CLK``, bounded from the
+                                           ``g_bist_buf`` outputs
+``rst_n``, ``presetn``        pin          reset synchronizer, asynchronous assertion
+============================  ===========  ===========================================
+
+The kit's Liberty has no arc from ``A_BIST_CLK`` to ``A_DOUT``, so the timer
+sees the BIST read data as launched by ``A_CLK``. The BIST read exception
+therefore runs from the outputs of the ``g_bist_buf`` buffers to the ``pclk``
+register behind the multiplexer. It never starts at ``A_DOUT``, because a
+path segment starting there would cut the functional read path and hide the
+macro's access time from placement, clock scheduling, repair and sign-off.
+The capture paths of section 11.1 must start at ``A_CLK`` and include the
+macro delay. The BIST read itself has one ``pclk`` period, about 30 ns after
+the access time, so 9.71 ns is a conservative bound.
+
+``A_BIST_EN`` has no timing check in the kit's Liberty. Its timing is set by
+the sequencer's idle cycles around every change (section 8).
 
 7 APB and register file
 =======================
@@ -240,7 +511,8 @@ until the result is back, so a transfer takes about six ``pclk`` cycles.
 ----------------
 
 The registers are 32 bits wide at word addresses. A transfer to any other
-address completes with PSLVERR and has no effect. PPROT is not used.
+address completes with PSLVERR and has no effect. PPROT is not used. The map
+is given below, and each register's bits in the interface specification.
 
 ==========  ===========  ======  ==========  ==============================================
 Address     Name         Access  Reset       Content
@@ -275,9 +547,12 @@ committed before that frame's first pixel.
 A map window access waits for a free slot of the addressed macro (port C).
 A window write to the offset map also waits while the updater holds a
 read-modify-write of the same word, so an APB write lands wholly before the
-update reads the word or wholly after it writes it back. A window access with
-MAP 6 or 7, and any window access while BIST is active or being entered,
-completes with PSLVERR and has no effect on any memory.
+update reads the word or wholly after it writes it back. A write to any other
+offset word does not wait for the updater, so the wait is bounded by one pixel
+group. The register file latches the address, data and direction of a
+request when it first sees it. A window access with MAP 6 or 7, and any window
+access while BIST is active or being entered, completes with PSLVERR and has
+no effect on any memory. The other registers stay accessible during BIST.
 
 7.2 APB handshake
 -----------------
@@ -291,22 +566,42 @@ request, and the register file drops the acknowledge when it sees the
 request fall. The slave starts no new request until the acknowledge has
 fallen.
 
+The acknowledge is set at the clock edge at which the access takes effect
+(the register update, or the port C grant of a window write), and never
+without it. A transfer that completes with PSLVERR because of a core reset
+has therefore had no effect.
+
 The register file also sends a ready level. Ready is low while the core is in
-reset and after it until the register file has seen the request low. When
-the slave sees ready low, it waits one more ``pclk`` cycle and samples the
-acknowledge again. If it is still low, the transfer completes with PSLVERR
-and no effect. A transfer that the core acknowledged always returns what the
-core captured, because a core reset clears neither the acknowledge nor the
-held read data. Only the fall of the synchronized request clears them.
+reset and after it until the register file has seen the request low. While
+ready is low the register file performs no access. When the slave sees ready
+low, it waits one more ``pclk`` cycle and samples the acknowledge again. If it
+is still low, the transfer completes with PSLVERR and no effect. A transfer
+that the core acknowledged always returns what the core captured, because a
+core reset clears neither the acknowledge nor the held read data. Only the
+fall of the synchronized request clears them.
+
+The slave judges ready only from the third ``pclk`` edge after it raised the
+request. Its synchronized copy of ready is two edges old, and only from that
+edge does it show the core's state after the request arrived. A transfer that
+the core takes just after a reset would otherwise see the stale low level and
+complete with PSLVERR although the access was done.
 
 8 BIST
 ======
+
+8.1 Bus
+-------
 
 The BIST bus is shared by the six macros. A write goes to every macro whose
 ``bist_men`` bit is set, and ``bist_sel`` picks the macro whose read data
 drives ``bist_dout`` (0 gain, 1 offset, 2 to 5 phase bank 0 to 3). Read data
 appears on ``bist_dout`` after the second ``pclk`` edge from the read request
 and is low while BIST is off.
+
+While ``scan_en`` is high every A_MEN, A_BIST_EN and A_BIST_MEN is held low.
+
+8.2 Entry and exit
+------------------
 
 The macro allows no access in the cycle before and after A_BIST_EN changes.
 Entry runs as follows. The register file synchronizes ``bist_en`` into the
@@ -320,7 +615,65 @@ ignored. Exit starts when ``pclk`` samples ``bist_en`` low. A_BIST_MEN is off
 from that edge, and the sequencer clears A_BIST_EN only after it has seen the
 ``pclk`` side's enable fall, then holds A_MEN low for one more cycle.
 
-While ``scan_en`` is high every A_MEN, A_BIST_EN and A_BIST_MEN is held low.
+The entry is timed below from E0, the first ``pclk`` edge at which
+``bist_en`` is sampled high, and from s0, the ``clk`` edge at which the
+sequencer leaves idle.
+
+================================================  ========================  ====================
+Step                                              Time                      Count
+================================================  ========================  ====================
+``bist_en`` through the ``clk`` synchronizer      s0 at most E0 + 29.1 ns   3 ``clk``
+Frame aborted, pixels and window access refused   from s0
+Front end, lanes and window idle two cycles       s0 + 2 or later           2 ``clk`` or more
+Every A_MEN held low                              one cycle                 1 ``clk``
+A_BIST_EN set from a ``clk`` register             next edge                 1 ``clk``
+Idle cycle, then ready raised                     next edge                 1 ``clk``
+Ready through the ``pclk`` synchronizer           two edges                 2 ``pclk``
+A_BIST_MEN enabled                                at E7                     \-
+First access taken                                at E8                     \-
+================================================  ========================  ====================
+
+The ``pclk`` side reads ready at E7 from a value that entered its
+synchronizer at E5. Ready must therefore be raised by E5 less the 9.71 ns
+bound, at most E0 + 190 ns, which leaves 16 ``clk`` cycles from s0. The
+sequence takes 4 cycles when the pipeline is already idle, which leaves 12
+cycles for the front end, the lanes and the window to go idle after the
+abort.
+
+The exit is timed from X0, the first ``pclk`` edge at which ``bist_en`` is
+sampled low.
+
+================================================  ========================  ====================
+Step                                              Time                      Count
+================================================  ========================  ====================
+A_BIST_MEN enable and ``bist_dout`` cleared       at X0                     \-
+``A_BIST_CLK`` stops                              no pulse at X0            \-
+Enable fall and ``bist_en`` seen in ``clk``       3 ``clk``                 3 ``clk``
+Both seen low for three cycles                    then                      3 ``clk``
+A_BIST_EN and ready cleared                       next edge                 1 ``clk``
+Every A_MEN held low                              one cycle                 1 ``clk``
+Input waits for phase 0                           from then                 \-
+================================================  ========================  ====================
+
+A_BIST_EN therefore falls about 7 ``clk`` cycles (68 ns) after X0, with no
+BIST access after X0 and no functional access until one cycle after the
+change. The BIST clock gives no pulse at X0 because ``bist_en`` arrives within
+18 ns of the previous edge, before the gate's latch opens in the low phase.
+
+8.3 Restrictions
+----------------
+
+``rst_n`` must not be asserted while ``bist_en`` is high, nor in the four
+``pclk`` cycles after it falls. A core reset clears the sequencer at once, so
+A_BIST_EN would fall in the same cycle as the reset and could break the
+macro's rule for the ``pclk`` cycles around it. ``scan_en`` must not rise
+while BIST is active for the same reason. ``bist_en`` must stay low for at
+least two ``pclk`` cycles between two BIST sessions, so that the ``clk``
+side sees the fall.
+
+An APB reset during BIST turns A_BIST_MEN off and leaves A_BIST_EN set. After
+it, accesses are taken again from the eighth ``pclk`` edge after the first
+edge out of reset at which ``bist_en`` is sampled high.
 
 9 Units
 =======
@@ -355,3 +708,212 @@ between units are these.
 - Every ``wake`` output is high in each cycle in which a register of that unit
   may change, the cycle of a synchronous reset included. The front-end root
   clock gate runs while any of them or ``pix_valid`` is high.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a rectangle 1.6 times wider than tall, set at RTL freeze from a
+starting utilization of 53%, counted as the synthesized cells and the macros
+over the core area. With A_cells the synthesized cell area and A_macros the
+six macros' area, the core is:
+
+.. code-block:: text
+
+   A_macros = 6 x 784.48 x 336.46 um     = 1.584 mm2
+   A_core   = (A_cells + A_macros) / 0.53
+   W        = sqrt(1.6 x A_core),  H = W / 1.6
+   W       >= 2,563.4 um (section 10.3)
+
+W is rounded up to the 0.48 um site and H to the 3.78 um row. The width
+bound corresponds to 0.593 mm2 of cells, against the estimate of about
+0.6 mm2, so the core is about 2,563 x 1,602 um. If the cells come out smaller,
+the outline still follows the formula and the pin pitch is narrowed
+(section 10.3), which holds down to a width of 2,471.2 um.
+
+10.2 Macro placement
+--------------------
+
+The macros sit in two rows of three along the north and south edges, with
+their pin edges facing a central band of logic. The placement is given below
+in core coordinates, origin at the south-west corner, for the minimum core.
+
+========  ==========  ===========  ================  ==========================
+Instance  Row         Orientation  Lower-left x, um  Neighbour to the east
+========  ==========  ===========  ================  ==========================
+u_gain    north       R0           0                 pin channel, 170.0 um
+u_phase0  north       R0           954.04            gap, 40 um
+u_phase1  north       R0           1,778.52          east edge, flush
+u_offset  south       MX           0                 logic, 170.0 um
+u_phase2  south       MX           954.04            gap, 40 um
+u_phase3  south       MX           1,778.52          east edge, flush
+========  ==========  ===========  ================  ==========================
+
+The north row lies flush with the north edge and the south row with the south
+edge. The macro's signal pins are on its south edge in R0, so the north row
+faces down and the mirrored south row faces up. The band between them is
+1,602.1 - 2 x 336.46 = 929 um high. The corrector and updater lie at the west
+end of the band between the gain and offset maps, beside the pixel input pins.
+The lanes lie at the east end between the four phase banks, beside the output
+pins. The register file, the APB slave and the BIST multiplexer lie in the
+band below the pin channel.
+
+10.3 Pins
+---------
+
+The pins of each edge are counted below from the top level's port list.
+
+=========================  ======  ====================================
+Group                      Pins    Edge
+=========================  ======  ====================================
+Pixel input                19      west, within the band
+Output stream              34      east, within the band
+APB4                       88      north, pin channel
+BIST                       214     north, pin channel
+Scan                       17      north, pin channel
+Clocks and resets          4       north, pin channel
+=========================  ======  ====================================
+
+The 323 north pins go in the channel between the gain map and phase bank 0,
+which takes all the spare width of the north row. Metal2 and Metal4 are the
+vertical layers of the technology LEF, both at a 0.48 um pitch. At a spacing
+of two tracks (0.96 um) the 170.0 um channel gives 177 slots on each layer,
+354 in all, 31 more than needed. The north row needs
+3 x 784.48 + 40 + 170.0 = 2,563.4 um, which is the minimum core width. If the
+outline comes out narrower, the pin pitch is narrowed to one track, which
+needs 162 slots on each layer in 77.8 um. The channel carries the pins' wires
+on the same layers down to the band past the macros, which block Metal1 to
+Metal4. The west and east pins go on Metal3 within the band.
+
+10.4 Power grid
+---------------
+
+The standard cells are fed by Metal1 rails along the rows. Metal5 straps run
+east to west, TopMetal1 straps north to south, and the block's supply pins are
+its TopMetal1 straps. Over every macro, Metal5 straps cross the macro's
+Metal4 supply pins (VSS! over the full height, VDD! in the 38.8 um next to the
+pin edge and VDDARRAY! over the array), so that both VDD! and VDDARRAY! are
+tied to VDD. No shape is drawn on TopMetal2, which belongs to the chip.
+Signals route on Metal1 to Metal5.
+
+11 Timing budgets
+=================
+
+11.1 Memory read path
+---------------------
+
+The read from a macro into its capture register is the tightest path. Its
+budget at the slow corner with 5% OCV is derived below.
+
+=======================================  ===========
+Item                                     ns
+=======================================  ===========
+Period                                   9.71
+Setup uncertainty                        \-0.29
+``A_CLK`` to ``A_DOUT``, 7.3 derated     \-7.7
+Setup and wire into the capture flop     \-0.4
+Remaining                                1.3
+Early macro clock                        \+0.3
+Slack planned                            1.6
+=======================================  ===========
+
+The address and enables into the macro lose the same 0.3 ns. Their setup
+is at most 0.4 ns, so they keep more than 8 ns.
+
+11.2 Lanes and other paths
+--------------------------
+
+The lane stages and the remaining path classes are budgeted below. A cycle
+leaves about 8.6 ns for logic, which is 9.71 ns less 0.29 ns of uncertainty,
+about 0.45 ns of OCV and about 0.4 ns of clock-to-output and setup.
+
+==========================================  ==============================================
+Path                                        Budget
+==========================================  ==============================================
+Lane pre-add, four 16-bit codes to 18 bits  own register stage, about 3 ns
+Lane multiply, 18-bit unsigned by 10-bit    one register stage with Booth recoding,
+signed, with the reduction                  about 7.4 ns against 8.6 ns
+Every other register-to-register path       9.71 - 0.29 ns, scan mux included, within 5%
+                                            at placement
+Crossings                                   ``set_max_delay`` 9.71 ns
+Pixel input                                 3.9 ns input delay, 5.5 ns left inside
+Output stream                               4.9 ns output delay, 4.5 ns left inside
+APB, BIST, scan                             18 ns in and out, 21.7 ns left inside
+==========================================  ==============================================
+
+Pre-add, multiply and final add in one stage would take about 8.2 ns before
+OCV, so the pre-add has its own stage.
+
+12 Size
+=======
+
+The size estimate below sets ``LANES``, and the limits cap synthesis at twice
+the planned total.
+
+================================================  ======  ======
+Part                                              Flops   Cells
+================================================  ======  ======
+Updater line buffer and datapath                  2,400   4,000
+Corrector, interleaver, input                     600     2,500
+Deconvolution fetch and window                    1,200   2,500
+Two lanes (18 multipliers, adder trees)           1,200   15,000
+Capture registers, BIST mux, register file, APB   800     3,500
+Clock gates, buffers, repair                      \-      3,500
+Total                                             6,200   31,000
+================================================  ======  ======
+
+Every flop's ``RESET_B`` is tied high. Shared tie cells of fanout 8 add about
+800 cells, and one tie a flop would add 6,200. At the first synthesis the
+cells are counted with ties for ``LANES`` = 1 and 2, and ``LANES`` takes the
+value whose count is nearest 31,000 placed cells.
+
+13 Power
+========
+
+13.1 Targets
+------------
+
+Idle standard-cell power must be at most 15% of full load, and half pixel
+rate, averaged over a frame, at most 82% of full load, at the slow corner.
+Full load is one pixel a cycle with the 8,704-cycle settle gap, and idle is
+clocks running with no pixels.
+
+Half pixel rate keeps the settle gap, so a frame takes
+4 x (8,192 + 8,704) = 67,584 cycles against 51,200. The work per frame is the
+same, so with the idle share r of full-load power:
+
+.. code-block:: text
+
+   P_half / P_full = r + (1 - r) x 51,200 / 67,584 = r + 0.758 x (1 - r)
+   P_half / P_full <= 0.82   when   r <= 0.257
+
+Half rate therefore passes whenever idle is at most about 25%, provided that
+a pixel costs the same at both rates. With one level of gates and 10% of flops
+free-running, idle would be 27 to 42% of full load. The root gates and
+the limit of about 100 free-running flops bring the estimate to 7 to 11%
+(about 0.4 mW against 3.6 to 5.7 mW).
+
+13.2 IR drop
+------------
+
+Static IR drop must stay at or below 3% per rail with the full-load workload's
+power, which is 32 mV at the slow corner's 1.08 V. The estimate below takes
+TopMetal1 straps of 2.2 um at a 75.6 um pitch, fed at both ends.
+
+========================================================  ===========
+Item                                                      Estimate
+========================================================  ===========
+Macro power over a frame, 24,576 reads of 68 pJ and       4.8 mW
+8,192 writes of 86 pJ in 497 us
+Standard cells at full load                               3.6 to 5.7 mW
+Current at 1.08 V                                         about 10 mA
+One TopMetal1 strap, 1,602 um, 0.021 ohm per square       15.3 ohm
+Drop in a strap carrying 1/33 of the current              about 0.6 mV
+========================================================  ===========
+
+The rails and via stacks between straps add far less. Peak load (subframe 3
+with the drain, about 30 mW) gives under 5 mV, so the grid keeps a wide
+margin. These figures are estimates until the power script and sign-off
+measure them.

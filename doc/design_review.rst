@@ -1,0 +1,220 @@
+==========================================
+Embroidery-MSR design review
+==========================================
+
+1 First review
+==============
+
+The plan was checked against the requirements by working concrete cases
+through it: ordinary operation, limits, errors and mode changes, and the
+budgets. Every finding is listed below with its failing case, its fix and
+the test or run that covers it. Section numbers refer to the specification.
+Testbench runs are named by their ``+test`` argument. A status of "to be run"
+means that the test exists in the plan but has not passed yet, and "planned"
+means that the script itself is still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 24 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - With one pixel every third cycle the lanes start at about cycle 390 of
+       subframe 3 and, at row pair 2, column 102, fetch word 13 of row 3 three
+       cycles before it is written. A pause of 1,000 cycles after row 1 does
+       the same, and so did 33 of 200 random half-rate inputs.
+     - serious
+     - Row pair i starts only once row min(i+1, 63) of subframe 3 is in bank 3,
+       with ``out_valid`` low while waiting (section 4.2).
+     - ``+test=slow``, ``+test=pause``, ``+test=random``, output checked
+       against the model
+     - to be run
+   * - DR-2
+     - BIST entry or exit during traffic puts an offset access (three cycles
+       in four) or a BIST write into the cycle next to an A_BIST_EN change,
+       and an updater write is lost.
+     - serious
+     - A ``clk`` sequencer holds every A_MEN low for a cycle, switches
+       A_BIST_EN from a ``clk`` register, waits a cycle, then releases
+       A_BIST_MEN. Pixels are dropped during BIST and the input waits for
+       phase 0 after it (section 8.2).
+     - ``+test=bist`` with ``bist_en`` toggled in mid-frame and the macro
+       rule asserted at every macro
+     - to be run
+   * - DR-3
+     - A core reset between the core's read acknowledge and the slave's
+       sampling edge clears the held data, so a kernel register holding
+       0x1F3 reads 0x000 with PSLVERR low.
+     - serious
+     - The acknowledge and the read data are cleared only by the fall of the
+       synchronized request, never by ``rst_n`` (section 7.2).
+     - ``+test=reset``, a reset in every ``clk`` cycle of a register read and
+       of a map write
+     - to be run
+   * - DR-4
+     - Four codes of 32,768 sum to 131,072, which an 18-bit signed operand
+       reads as -131,072, so a flat scene at half scale is off by thousands
+       of codes.
+     - serious
+     - 18-bit unsigned pre-sum times 10-bit signed coefficient, 28-bit
+       products and a 31-bit sum (section 2.4).
+     - ``+test=limits``, full and half scale with negative coefficients
+     - to be run
+   * - DR-5
+     - 323 north pins on Metal2 alone at two tracks need 310 um, against a
+       150 um channel, and the row leaves only 64 um to spare.
+     - serious
+     - Pins on Metal2 and Metal4, all spare row width to the channel (170 um,
+       354 slots) and a minimum core width of 2,563.4 um, redone at RTL
+       freeze (section 10.3).
+     - floorplan check of pin sides and layers, placement run
+     - to be run
+   * - DR-6
+     - Pre-add, 18 x 10 multiply and final add come to about 8.2 ns against
+       8.6 ns available before 0.4 ns of OCV, so the lane binds the clock.
+     - serious
+     - The pre-add has its own register stage, and the multiplier uses Booth
+       recoding, about 7.4 ns (section 11.2).
+     - placement run, slow corner within 5% of the period
+     - to be run
+   * - DR-7
+     - 620 free-running flops and the tree down to every leaf gate cost about
+       2 mW in idle, 27 to 42% of full load, which also makes half rate miss
+       82%.
+     - serious
+     - Root gates for the front end, the deconvolution group and the
+       register file, and about 100 free-running flops (sections 6.4
+       and 13.1).
+     - power script at idle, half and full load from ``+test=idle``,
+       ``+test=half`` and ``+test=workload``. Clock tree script for the extra
+       gate level
+     - planned
+   * - DR-8
+     - Holding an APB offset write off while any read-modify-write is in
+       flight starves it for a whole subframe (40 us) at full rate and
+       stretches the reset that a handshake must survive.
+     - minor
+     - Hold off only on a matching word address, and latch the request in
+       the core (section 7.1).
+     - ``+test=apb``, offset writes during a full-rate subframe, the word
+       being updated included
+     - to be run
+   * - DR-9
+     - ``scan_en`` runs every gate, and A_BIST_EN or A_BIST_MEN taken from a
+       chained register would follow shift data and start BIST writes.
+     - minor
+     - Every A_MEN, A_BIST_EN and A_BIST_MEN is held low while ``scan_en`` is
+       high, and the BIST clock gate has no test enable (sections 6.4
+       and 8.1).
+     - scan shift simulation with an assertion on every macro's enables
+     - planned
+   * - DR-10
+     - The Liberty has no arc from A_BIST_CLK to A_DOUT, so the 18 ns budget
+       on ``bist_dout`` is never measured.
+     - minor
+     - A buffered A_DOUT branch into a ``pclk`` register, a two-cycle BIST
+       read latency and a bound with its reason (sections 5.4 and 6.6).
+     - ``+test=bist`` reads at that latency, constraints and placement run
+     - to be run
+   * - DR-11
+     - Every flop's RESET_B is tied high, which adds 800 to 6,200 cells that
+       the estimate left out.
+     - minor
+     - Cells are counted with ties at the first synthesis before ``LANES``
+       is set (section 12).
+     - placement run, cell count after synthesis
+     - to be run
+   * - DR-12
+     - The read path budget counted the early macro clock as a cost.
+     - minor
+     - The budget adds it (section 11.1).
+     - placement run, timing report of the capture paths
+     - to be run
+
+The review also checked and found sound the number formats, rounding and
+saturation, the interleave and bank addressing, edge replication, the port
+loads, the drain at full and half rate, the core size, the macro
+orientations, the read path slack, the insertion delay estimate and the
+static IR drop from the TopMetal1 straps.
+
+2 Second review
+===============
+
+The fixed plan was read a second time against the requirements, with nothing
+run. The cases found are listed below, each fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 16 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A BIST read bound starting at the macros' A_DOUT pins makes A_DOUT a
+       startpoint, which cuts the functional read path there and hides the
+       7.3 to 7.6 ns access time from placement, clock scheduling, repair and
+       sign-off.
+     - serious
+     - The exception runs from the outputs of the kept BIST branch buffers
+       only, and the capture paths are checked to start at A_CLK and to
+       include the macro delay (section 6.6).
+     - constraints, placement run timing report
+     - to be run
+   * - 2
+     - A frame cut short in subframe 3 (readout restarting after row 30 at
+       half rate) leaves the lanes waiting, then mixes 30 row pairs of the
+       old frame with 34 of the new one. BIST entry in subframe 3 does the
+       same.
+     - serious
+     - A tag error, an early restart or BIST entry aborts the frame. The
+       lanes drop the remaining beats and restart at row pair 0, and
+       ``out_frame`` marks the new frame, so the formatter discards the short
+       one (section 5.3).
+     - ``+test=tags``, ``+test=bist``
+     - to be run
+   * - 3
+     - A_BIST_MEN released from ``clk`` but sampled on ``pclk`` can change
+       inside the macro's setup and hold window, and the tester cannot know
+       which access is the first one taken.
+     - serious
+     - Ready is synchronized into ``pclk``, A_BIST_MEN is enabled from a
+       ``pclk`` register, and the first access is taken at the eighth
+       ``pclk`` edge after ``bist_en`` is sampled high (section 8.2).
+     - ``+test=bist`` with the macro rule assertions
+     - to be run
+   * - 4
+     - An APB map access during BIST is never acknowledged and can hang the
+       system bus.
+     - serious
+     - It completes with PSLVERR and no memory effect, and the other
+       registers stay accessible (section 7.1).
+     - ``+test=bist``
+     - to be run
+   * - 5
+     - An acknowledged APB transfer can return PSLVERR when a core reset
+       follows, because the acknowledge and the reset status cross
+       separately.
+     - serious
+     - Ready falls with the reset and rises only after the request has been
+       seen low. The slave waits one more ``pclk`` cycle after seeing ready
+       low and samples the acknowledge again before it returns PSLVERR
+       (section 7.2).
+     - ``+test=reset``, a reset in every cycle of a transfer
+     - to be run
+   * - 6
+     - A kernel update during operation filters a frame with a mixture of
+       two kernels.
+     - serious
+     - A commit bit, and the nine coefficients copied together at the first
+       frame start after the commit (section 7.1).
+     - ``+test=apb``, kernel case
+     - to be run
