@@ -2,7 +2,7 @@
 // msr.v : microscan super-resolution assembler, top level
 // ----------------------------------------------------------------------------
 module msr #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     // clocks and resets
     input  wire        clk,
@@ -81,6 +81,7 @@ module msr #(
     wire        pix_last;
     wire        frame_start;
     wire        frame_abort;
+    wire        sweep_abort;
     wire [5:0]  tag_error;
     wire        wait_phase0;
 
@@ -105,6 +106,7 @@ module msr #(
 
     // status
     wire        drain_busy;
+    wire        early_window;
     wire        frame_done;
     wire        flush_busy;
     wire [6:0]  rows3;
@@ -192,7 +194,7 @@ module msr #(
         .in_phase    (in_phase),
         .enable      (ctrl_en),
         .bist_active (bist_active),
-        .drain_busy  (drain_busy),
+        .drain_busy  (early_window),
         .flush_busy  (flush_busy),
         .pix_valid   (pix_valid),
         .pix_data    (pix_data),
@@ -202,6 +204,7 @@ module msr #(
         .pix_last    (pix_last),
         .frame_start (frame_start),
         .frame_abort (frame_abort),
+        .sweep_abort (sweep_abort),
         .tag_error   (tag_error),
         .wait_phase0 (wait_phase0)
     );
@@ -293,6 +296,7 @@ module msr #(
         .scan_en     (scan_en),
         .rows3       (rows3),
         .frame_abort (frame_abort),
+        .sweep_abort (sweep_abort),
         .kernel      (kernel),
         .bank_read   (fetch_req),
         .bank_addr   (fetch_addr),
@@ -302,6 +306,7 @@ module msr #(
         .out_frame   (out_frame),
         .out_data    (out_data),
         .drain_busy  (drain_busy),
+        .early_window (early_window),
         .frame_done  (frame_done)
     );
 

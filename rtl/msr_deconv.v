@@ -9,6 +9,7 @@ module msr_deconv #(
     input  wire         scan_en,
     input  wire [6:0]   rows3,
     input  wire         frame_abort,
+    input  wire         sweep_abort,
     input  wire [89:0]  kernel,
     output reg  [3:0]   bank_read,
     output reg  [39:0]  bank_addr,
@@ -18,22 +19,32 @@ module msr_deconv #(
     output reg          out_frame,
     output reg  [31:0]  out_data,
     output wire         drain_busy,
+    output wire         early_window,
     output reg          frame_done
 );
 
     // ------------------------------------------------------------------------
-    // Group clock
+    // Sweep state and group clock
     // ------------------------------------------------------------------------
     // done is set once a frame has been sent or dropped and holds until
-    // rows3 returns to 0, so the same frame is never swept twice.
+    // rows3 returns to 0, so the same frame is never swept twice. sealed is
+    // set once the whole of subframe 3 is written. The sweep then no longer
+    // looks at rows3 and ignores frame aborts, because the next frame may
+    // start, clear rows3 and fail while the last row pairs are still read.
     reg  done;
+    reg  sealed;
+    reg  renewed;
     wire rows3_zero;
+    wire written;
+    wire stop;
     wire group_wake;
     wire group_clk;
 
     assign rows3_zero = (rows3 == 7'd0);
-    assign drain_busy = ~rows3_zero & ~done;
-    assign group_wake = ~rst_n | frame_abort | drain_busy | (done & rows3_zero);
+    assign written    = sealed | rows3[6];
+    assign stop       = sweep_abort | (frame_abort & ~written);
+    assign drain_busy = ~done & (~rows3_zero | sealed);
+    assign group_wake = ~rst_n | stop | drain_busy | (done & rows3_zero);
 
     msr_clock_gate u_group_gate (
         .clk         (clk),
@@ -68,7 +79,7 @@ module msr_deconv #(
     assign fetch_block = fetch_index[3:0];
     assign fetch_busy  = |bank_read;
 
-    assign fetch_allowed = ~fetch_pair[6] & ((fetch_pair == 7'd63) ? rows3[6] : ({1'b0, rows3} >= {1'b0, fetch_pair} + 8'd2));
+    assign fetch_allowed = ~fetch_pair[6] & (sealed | ((fetch_pair == 7'd63) ? rows3[6] : ({1'b0, rows3} >= {1'b0, fetch_pair} + 8'd2)));
 
     // A half being read for the last time this cycle may be refilled, since
     // its first new word lands three cycles later.
@@ -96,7 +107,7 @@ module msr_deconv #(
     integer bank;
 
     always @(posedge group_clk) begin
-        if (!rst_n || frame_abort || frame_done) begin
+        if (!rst_n || stop || frame_done) begin
             fetch_index <= 11'd0;
             fetch_slot  <= 8'd0;
             bank_read   <= 4'd0;
@@ -142,7 +153,7 @@ module msr_deconv #(
     reg         issued_half_2;
 
     always @(posedge group_clk) begin
-        if (!rst_n || frame_abort) begin
+        if (!rst_n || stop) begin
             return_valid_1 <= 4'd0;
             return_valid_2 <= 4'd0;
             issued_1       <= 1'b0;
@@ -226,7 +237,7 @@ module msr_deconv #(
     assign consume_last = push_real & (read_column[2:0] == 3'd7);
 
     always @(posedge group_clk) begin
-        if (!rst_n || frame_abort || frame_done) begin
+        if (!rst_n || stop || frame_done) begin
             read_index  <= 14'd0;
             block_ready <= 2'b00;
         end else begin
@@ -242,7 +253,7 @@ module msr_deconv #(
     end
 
     always @(posedge group_clk) begin
-        if (!rst_n || frame_abort) begin
+        if (!rst_n || stop) begin
             fresh  <= 1'b0;
             second <= 1'b0;
         end else begin
@@ -303,7 +314,7 @@ module msr_deconv #(
 
     msr_clock_gate u_window_gate (
         .clk         (group_clk),
-        .enable      (push | frame_abort | ~rst_n),
+        .enable      (push | stop | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (window_clk)
     );
@@ -313,7 +324,7 @@ module msr_deconv #(
     end
 
     always @(posedge window_clk) begin
-        if (!rst_n || frame_abort) begin
+        if (!rst_n || stop) begin
             tag_2 <= 6'd0;
             tag_3 <= 7'd0;
             tag_4 <= 7'd0;
@@ -410,7 +421,7 @@ module msr_deconv #(
                 .clk           (group_clk),
                 .rst_n         (rst_n),
                 .scan_en       (scan_en),
-                .clear         (frame_abort),
+                .clear         (stop),
                 .booth_one     (booth_one),
                 .booth_two     (booth_two),
                 .booth_neg     (booth_neg),
@@ -426,7 +437,7 @@ module msr_deconv #(
                 .clk           (group_clk),
                 .rst_n         (rst_n),
                 .scan_en       (scan_en),
-                .clear         (frame_abort),
+                .clear         (stop),
                 .booth_one     (booth_one),
                 .booth_two     (booth_two),
                 .booth_neg     (booth_neg),
@@ -447,7 +458,7 @@ module msr_deconv #(
                 .clk           (group_clk),
                 .rst_n         (rst_n),
                 .scan_en       (scan_en),
-                .clear         (frame_abort),
+                .clear         (stop),
                 .booth_one     (booth_one),
                 .booth_two     (booth_two),
                 .booth_neg     (booth_neg),
@@ -487,7 +498,7 @@ module msr_deconv #(
     assign beat = lane_valid & lane_tag[0];
 
     always @(posedge group_clk) begin
-        if (!rst_n || frame_abort) begin
+        if (!rst_n || stop) begin
             out_valid  <= 1'b0;
             out_frame  <= 1'b0;
             frame_done <= 1'b0;
@@ -515,11 +526,52 @@ module msr_deconv #(
     // ------------------------------------------------------------------------
     // Frame status
     // ------------------------------------------------------------------------
+    // renewed marks that the next frame has cleared rows3 during a sealed
+    // sweep, so rows3 no longer belongs to the frame being sent.
     always @(posedge group_clk) begin
-        if (!rst_n || frame_abort || frame_done)
+        if (!rst_n || stop)
             done <= 1'b1;
+        else if (frame_done)
+            done <= ~renewed;
         else if (rows3_zero)
             done <= 1'b0;
     end
+
+    always @(posedge group_clk) begin
+        if (!rst_n || stop || frame_done) begin
+            sealed  <= 1'b0;
+            renewed <= 1'b0;
+        end else begin
+            if (~done & rows3[6])
+                sealed <= 1'b1;
+
+            if (sealed & rows3_zero)
+                renewed <= 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Early frame window
+    // ------------------------------------------------------------------------
+    // A phase 0 subframe may start once at most 15 row pairs are left, that
+    // is from the cycle after the last beat of row pair 48 (beat 6271).
+    wire        count_clk;
+    reg  [12:0] sent_beats;
+
+    msr_clock_gate u_count_gate (
+        .clk         (group_clk),
+        .enable      (out_valid | stop | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk) begin
+        if (!rst_n || stop)
+            sent_beats <= 13'd0;
+        else
+            sent_beats <= sent_beats + 13'd1;
+    end
+
+    assign early_window = drain_busy & written & (sent_beats[12:7] < 6'd49);
 
 endmodule

@@ -24,6 +24,7 @@ module msr_input (
     output reg         pix_last,
     output reg         frame_start,
     output reg         frame_abort,
+    output reg         sweep_abort,
     output reg  [5:0]  tag_error,
     output wire        wait_phase0
 );
@@ -83,8 +84,13 @@ module msr_input (
     wire       error  = |errors;
 
     // A frame start that raises an error other than GAP is still taken.
-    wire accept = (active & ~error) | (pixel & start_zero & ~gap);
-    wire abort  = error | (~enable & ~waiting) | (bist_active & ~bist_seen);
+    wire accept     = (active & ~error) | (pixel & start_zero & ~gap);
+    wire bist_entry = bist_active & ~bist_seen;
+    wire abort      = error | (~enable & ~waiting) | bist_entry;
+
+    // An early frame and BIST entry also stop the lanes on a frame that is
+    // already written. Any other abort lets that frame finish.
+    wire sweep_stop = early_frame | bist_entry;
 
     // ------------------------------------------------------------------------
     // Position of the accepted pixel
@@ -122,6 +128,7 @@ module msr_input (
             pix_last    <= 1'b0;
             frame_start <= 1'b0;
             frame_abort <= 1'b0;
+            sweep_abort <= 1'b0;
             tag_error   <= 6'd0;
         end else begin
             bist_seen   <= bist_active;
@@ -129,6 +136,7 @@ module msr_input (
             pix_last    <= accept & next_last;
             frame_start <= accept & start_zero;
             frame_abort <= abort;
+            sweep_abort <= sweep_stop;
             tag_error   <= errors;
 
             if (accept) begin

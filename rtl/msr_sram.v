@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// msr_sram.v : macro wrapper, port priority, read capture, BIST branch
+// msr_sram.v : macro wrapper, port priority, read capture
 // ----------------------------------------------------------------------------
 module msr_sram (
     input  wire        clk,
@@ -122,9 +122,12 @@ module msr_sram (
         c_rvalid       <= window_pending;
     end
 
+    // During BIST the capture register takes A_DOUT in every cycle and feeds
+    // the pclk read multiplexer, so the BIST read branch starts at a clk
+    // register and no exception has to touch A_DOUT.
     msr_clock_gate u_capture_gate (
         .clk         (clk),
-        .enable      (read_pending),
+        .enable      (read_pending | macro_bist_en),
         .test_enable (scan_en),
         .gated_clk   (capture_clk)
     );
@@ -137,17 +140,7 @@ module msr_sram (
     // ------------------------------------------------------------------------
     // BIST read branch
     // ------------------------------------------------------------------------
-    // These buffers are the only path from A_DOUT to the pclk side, so the
-    // BIST read exception starts at their outputs. They must not be removed.
-    genvar i;
-    generate
-        for (i = 0; i < 64; i = i + 1) begin : g_bist_buf
-            sg13g2_buf_1 u_buf (
-                .A (macro_dout[i]),
-                .X (bist_dout[i])
-            );
-        end
-    endgenerate
+    assign bist_dout = rdata;
 
     // ------------------------------------------------------------------------
     // Assertions

@@ -274,30 +274,38 @@ module msr_updater (
         end else begin
             stage1_valid <= delta_make & ~frame_abort;
 
-            if (group_done) begin
+            if (frame_abort) begin
+                wait_valid <= 1'b0;
+            end else if (group_done) begin
                 wait_valid <= 1'b1;
             end else if (read_grant) begin
                 wait_valid <= 1'b0;
             end
 
-            case (state)
-                IDLE: begin
-                    if (read_grant) begin
-                        state <= READ1;
+            // An abort drops every update not yet written, so that no write of
+            // the old frame can land after the new frame has read the word.
+            if (frame_abort) begin
+                state <= IDLE;
+            end else begin
+                case (state)
+                    IDLE: begin
+                        if (read_grant) begin
+                            state <= READ1;
+                        end
                     end
-                end
-                READ1: begin
-                    state <= READ2;
-                end
-                READ2: begin
-                    state <= WRITE;
-                end
-                default: begin
-                    if (write_grant) begin
-                        state <= IDLE;
+                    READ1: begin
+                        state <= READ2;
                     end
-                end
-            endcase
+                    READ2: begin
+                        state <= WRITE;
+                    end
+                    default: begin
+                        if (write_grant) begin
+                            state <= IDLE;
+                        end
+                    end
+                endcase
+            end
 
             if (frame_abort) begin
                 flushing <= 1'b0;
