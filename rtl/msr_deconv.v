@@ -449,10 +449,33 @@ module msr_deconv #(
                 .out_pixel     (high_pixel)
             );
         end else begin : g_one_lane
-            // The single lane computes the even row, then the odd row.
-            wire [399:0] lane_pixels;
+            // The single lane computes the even row, then the odd row. The
+            // row select drives 400 multiplexer bits, so the selected window
+            // is registered before the pre-add to keep its fanout tree out of
+            // the adder's cycle.
+            reg  [399:0] lane_pixels;
+            reg          lane_in_valid;
+            reg  [2:0]   lane_in_tag;
+            wire         select_clk;
 
-            assign lane_pixels = second ? odd_pixels : even_pixels;
+            msr_clock_gate u_select_gate (
+                .clk         (group_clk),
+                .enable      (fresh | second | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (select_clk)
+            );
+
+            always @(posedge select_clk) begin
+                lane_pixels <= second ? odd_pixels : even_pixels;
+                lane_in_tag <= {tag_2[4], tag_2[5], second};
+            end
+
+            always @(posedge group_clk) begin
+                if (!rst_n || stop)
+                    lane_in_valid <= 1'b0;
+                else
+                    lane_in_valid <= fresh | second;
+            end
 
             msr_lane u_lane (
                 .clk           (group_clk),
@@ -462,8 +485,8 @@ module msr_deconv #(
                 .booth_one     (booth_one),
                 .booth_two     (booth_two),
                 .booth_neg     (booth_neg),
-                .in_valid      (fresh | second),
-                .in_tag        ({tag_2[4], tag_2[5], second}),
+                .in_valid      (lane_in_valid),
+                .in_tag        (lane_in_tag),
                 .in_pixels     (lane_pixels),
                 .out_valid     (lane_valid),
                 .out_tag       (lane_tag),
