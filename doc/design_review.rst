@@ -9,9 +9,11 @@ The plan was checked against the requirements by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, and the
 budgets. Every finding is listed below with its failing case, its fix and
 the test or run that covers it. Section numbers refer to the specification.
-Testbench runs are named by their ``+test`` argument. A status of "to be run"
-means that the test exists in the plan but has not passed yet, and "planned"
-means that the script itself is still to be written.
+Testbench runs are named by their ``+test`` argument, and all twelve runs pass
+in the sign-off bench check. A status of "passing" means that the covering
+runs pass, "to be run" that the check exists but has no result yet, and
+"planned" that its script is still being written. Placement figures come from
+run 001 of the run records, made at ``LANES`` = 2 with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,7 @@ means that the script itself is still to be written.
        with ``out_valid`` low while waiting (section 4.2).
      - ``+test=slow``, ``+test=pause``, ``+test=random``, output checked
        against the model
-     - to be run
+     - passing
    * - DR-2
      - BIST entry or exit during traffic puts an offset access (three cycles
        in four) or a BIST write into the cycle next to an A_BIST_EN change,
@@ -43,9 +45,9 @@ means that the script itself is still to be written.
        A_BIST_EN from a ``clk`` register, waits a cycle, then releases
        A_BIST_MEN. Pixels are dropped during BIST and the input waits for
        phase 0 after it (section 8.2).
-     - ``+test=bist`` with ``bist_en`` toggled in mid-frame and the macro
-       rule asserted at every macro
-     - to be run
+     - ``+test=bist`` with ``bist_en`` toggled in mid-frame, and the macro
+       rule asserted in the RTL at every macro
+     - passing
    * - DR-3
      - A core reset between the core's read acknowledge and the slave's
        sampling edge clears the held data, so a kernel register holding
@@ -53,9 +55,9 @@ means that the script itself is still to be written.
      - serious
      - The acknowledge and the read data are cleared only by the fall of the
        synchronized request, never by ``rst_n`` (section 7.2).
-     - ``+test=reset``, a reset in every ``clk`` cycle of a register read and
-       of a map write
-     - to be run
+     - ``+test=reset`` (two seeds), a reset in every ``clk`` cycle of a
+       register read and of a map write
+     - passing
    * - DR-4
      - Four codes of 32,768 sum to 131,072, which an 18-bit signed operand
        reads as -131,072, so a flat scene at half scale is off by thousands
@@ -64,7 +66,7 @@ means that the script itself is still to be written.
      - 18-bit unsigned pre-sum times 10-bit signed coefficient, 28-bit
        products and a 31-bit sum (section 2.4).
      - ``+test=limits``, full and half scale with negative coefficients
-     - to be run
+     - passing
    * - DR-5
      - 323 north pins on Metal2 alone at two tracks need 310 um, against a
        150 um channel, and the row leaves only 64 um to spare.
@@ -73,7 +75,7 @@ means that the script itself is still to be written.
        354 slots) and a minimum core width of 2,563.4 um, redone at RTL
        freeze (section 10.3).
      - floorplan check of pin sides and layers, placement run
-     - to be run
+     - placed in run 001, floorplan check to be run
    * - DR-6
      - Pre-add, 18 x 10 multiply and final add come to about 8.2 ns against
        8.6 ns available before 0.4 ns of OCV, so the lane binds the clock.
@@ -81,7 +83,7 @@ means that the script itself is still to be written.
      - The pre-add has its own register stage, and the multiplier uses Booth
        recoding, about 7.4 ns (section 11.2).
      - placement run, slow corner within 5% of the period
-     - to be run
+     - met in run 001, ``clk`` WNS +0.42 ns. ``LANES`` = 1 to be run
    * - DR-7
      - 620 free-running flops and the tree down to every leaf gate cost about
        2 mW in idle, 27 to 42% of full load, which also makes half rate miss
@@ -93,7 +95,7 @@ means that the script itself is still to be written.
      - power script at idle, half and full load from ``+test=idle``,
        ``+test=half`` and ``+test=workload``. Clock tree script for the extra
        gate level
-     - planned
+     - planned, power script being written
    * - DR-8
      - Holding an APB offset write off while any read-modify-write is in
        flight starves it for a whole subframe (40 us) at full rate and
@@ -101,9 +103,9 @@ means that the script itself is still to be written.
      - minor
      - Hold off only on a matching word address, and latch the request in
        the core (section 7.1).
-     - ``+test=apb``, offset writes during a full-rate subframe, the word
-       being updated included
-     - to be run
+     - ``+test=random`` and ``+test=apb``, offset window writes during
+       subframes, the word being updated included
+     - passing
    * - DR-9
      - ``scan_en`` runs every gate, and A_BIST_EN or A_BIST_MEN taken from a
        chained register would follow shift data and start BIST writes.
@@ -112,15 +114,17 @@ means that the script itself is still to be written.
        high, and the BIST clock gate has no test enable (sections 6.4
        and 8.1).
      - scan shift simulation with an assertion on every macro's enables
-     - planned
+     - planned, simulation being written
    * - DR-10
      - The Liberty has no arc from A_BIST_CLK to A_DOUT, so the 18 ns budget
        on ``bist_dout`` is never measured.
      - minor
-     - A buffered A_DOUT branch into a ``pclk`` register, a two-cycle BIST
-       read latency and a bound with its reason (sections 5.4 and 6.6).
+     - During BIST each capture register is clocked in every cycle and
+       feeds a ``pclk`` register, with a BIST read latency of two ``pclk``
+       edges and a bound from the capture registers with its reason
+       (sections 5.4 and 6.6).
      - ``+test=bist`` reads at that latency, constraints and placement run
-     - to be run
+     - bist run passing, placement with this bound to be run
    * - DR-11
      - Every flop's RESET_B is tied high, which adds 800 to 6,200 cells that
        the estimate left out.
@@ -128,13 +132,13 @@ means that the script itself is still to be written.
      - Cells are counted with ties at the first synthesis before ``LANES``
        is set (section 12).
      - placement run, cell count after synthesis
-     - to be run
+     - ``LANES`` = 1 by the rule, counts kept in the run records
    * - DR-12
      - The read path budget counted the early macro clock as a cost.
      - minor
      - The budget adds it (section 11.1).
      - placement run, timing report of the capture paths
-     - to be run
+     - capture paths start at A_CLK in run 001. Clock tree to be run
 
 The review also checked and found sound the number formats, rounding and
 saturation, the interleave and bank addressing, edge replication, the port
@@ -146,7 +150,7 @@ static IR drop from the TopMetal1 straps.
 ===============
 
 The fixed plan was read a second time against the requirements, with nothing
-run. The cases found are listed below, each fixed in the plan.
+run. The cases found are listed below with the fix as built.
 
 .. list-table::
    :header-rows: 1
@@ -164,23 +168,26 @@ run. The cases found are listed below, each fixed in the plan.
        7.3 to 7.6 ns access time from placement, clock scheduling, repair and
        sign-off.
      - serious
-     - The exception runs from the outputs of the kept BIST branch buffers
-       only, and the capture paths are checked to start at A_CLK and to
-       include the macro delay (section 6.6).
-     - constraints, placement run timing report
-     - to be run
+     - During BIST the capture registers take A_DOUT in every cycle, and
+       the bound runs from them to ``bist_dout``. No exception touches
+       A_DOUT, so the capture paths start at A_CLK and include the macro
+       delay (sections 5.4 and 6.6).
+     - constraints, ``+test=bist``, placement run timing report
+     - fixed differently, bist run passing, placement to be run
    * - 2
      - A frame cut short in subframe 3 (readout restarting after row 30 at
        half rate) leaves the lanes waiting, then mixes 30 row pairs of the
        old frame with 34 of the new one. BIST entry in subframe 3 does the
        same.
      - serious
-     - A tag error, an early restart or BIST entry aborts the frame. The
-       lanes drop the remaining beats and restart at row pair 0, and
-       ``out_frame`` marks the new frame, so the formatter discards the short
-       one (section 5.3).
-     - ``+test=tags``, ``+test=bist``
-     - to be run
+     - An abort stops the lanes while their frame is not completely
+       written, and always on ``EARLY_FRAME``, BIST entry or a core reset.
+       They restart at row pair 0, and ``out_frame`` marks the new frame, so
+       the formatter discards the short one. A sealed frame is otherwise
+       finished (sections 4.4 and 5.3).
+     - ``+test=tags``, ``+test=bist``, and ``+test=workload`` for a sealed
+       frame finished while the next one arrives
+     - passing
    * - 3
      - A_BIST_MEN released from ``clk`` but sampled on ``pclk`` can change
        inside the macro's setup and hold window, and the tester cannot know
@@ -190,7 +197,7 @@ run. The cases found are listed below, each fixed in the plan.
        ``pclk`` register, and the first access is taken at the eighth
        ``pclk`` edge after ``bist_en`` is sampled high (section 8.2).
      - ``+test=bist`` with the macro rule assertions
-     - to be run
+     - passing
    * - 4
      - An APB map access during BIST is never acknowledged and can hang the
        system bus.
@@ -198,7 +205,7 @@ run. The cases found are listed below, each fixed in the plan.
      - It completes with PSLVERR and no memory effect, and the other
        registers stay accessible (section 7.1).
      - ``+test=bist``
-     - to be run
+     - passing
    * - 5
      - An acknowledged APB transfer can return PSLVERR when a core reset
        follows, because the acknowledge and the reset status cross
@@ -209,12 +216,28 @@ run. The cases found are listed below, each fixed in the plan.
        low and samples the acknowledge again before it returns PSLVERR
        (section 7.2).
      - ``+test=reset``, a reset in every cycle of a transfer
-     - to be run
+     - passing
    * - 6
      - A kernel update during operation filters a frame with a mixture of
        two kernels.
      - serious
      - A commit bit, and the nine coefficients copied together at the first
        frame start after the commit (section 7.1).
-     - ``+test=apb``, kernel case
-     - to be run
+     - ``+test=apb`` on the kernel case
+     - passing
+
+Case 1 was fixed differently from the fix first planned, which started the
+bound at kept buffers on A_DOUT. OpenSTA does not accept the output of a
+buffer inside the block as a ``-from`` point (STA-1554, "not a valid start
+point"), so the bound now starts at the capture registers. A BIST read still
+reaches ``bist_dout`` after the second ``pclk`` edge from the request.
+
+3 Changes after the reviews
+===========================
+
+Two changes to the architecture were made after the second review. The lanes
+finish a sealed frame while the next frame's subframe 0 arrives, with
+``EARLY_FRAME`` limited to starts while more than 15 row pairs remain
+(section 4.4), and the BIST read leaves through the capture registers
+(section 6.6). Both are covered by the runs above, but neither has yet had a
+review of its own.

@@ -67,12 +67,22 @@ and the tag errors are those of the specification, sections 2 and 3.
 The input must meet the timing below. A shorter gap raises the error named,
 unless the design has already finished the work that the gap covers.
 
-=================================================  ================  ===============
-Rule                                               Minimum           Otherwise
-=================================================  ================  ===============
-Last pixel of a subframe to the next ``in_frame``  96 cycles         ``GAP``
-Last pixel of subframe 3 to the next phase 0       end of the drain  ``EARLY_FRAME``
-=================================================  ================  ===============
+=================================================  ===================  ===============
+Rule                                               Minimum              Otherwise
+=================================================  ===================  ===============
+Last pixel of a subframe to the next ``in_frame``  96 cycles            ``GAP``
+Last pixel of subframe 3 to the next phase 0       6,272 beats of that  ``EARLY_FRAME``
+``in_frame``                                       frame sent
+=================================================  ===================  ===============
+
+The second rule counts the beats of the frame on the output, up to and
+including the cycle in which the phase 0 ``in_frame`` is on the input. With
+one lane at full rate it is met from 8,598 idle cycles after the last pixel of
+subframe 3, and the settle gap of 8,704 cycles meets it. A start within two
+cycles of the boundary may or may not raise ``EARLY_FRAME``, which is free.
+The rule applies only while the lanes send a frame whose subframe 3 is
+complete. A start that raises ``EARLY_FRAME`` still starts the new frame,
+unless it also raises ``GAP``.
 
 A frame is accepted only from a phase 0 subframe, and only while ``CTRL.EN``
 is high. Pixels are dropped without an error while ``CTRL.EN`` is low, during
@@ -88,16 +98,26 @@ high only with the first beat of a frame. Beat n carries pixel (2i, c) in
 ``out_data[15:0]`` and pixel (2i+1, c) in ``out_data[31:16]``, with row pair
 i = n / 128 and column c = n mod 128.
 
-With two lanes beats can come in consecutive cycles. With one lane two beats
-are never in consecutive cycles. In both cases ``out_valid`` is low for a few
-cycles at the start of every row pair and while the row interlock waits for
-subframe 3. ``out_data`` holds the last beat while ``out_valid`` is low and is
-zero after a core reset. ``out_frame`` is low whenever ``out_valid`` is low.
+The block is built with one lane (``LANES`` = 1), so two beats are never in
+consecutive cycles. ``out_valid`` is also low while the row interlock waits
+for subframe 3. ``out_data`` holds the last beat while ``out_valid`` is low
+and is zero after a core reset. ``out_frame`` is low whenever ``out_valid`` is
+low.
 
-An aborted frame stops at once and is shorter than 8,192 beats. The next
-frame starts with ``out_frame``. The last beat of a full-rate frame comes at
-most 4,608 cycles after the last pixel of subframe 3 with two lanes, and
-12,800 with one.
+The last beat of a full-rate frame comes at most 12,800 cycles after the last
+pixel of subframe 3. This is longer than the settle gap, so the next frame's
+subframe 0 arrives while the lanes still send. A frame whose subframe 3 is
+complete is sent in full whatever happens to the frame being received, except
+on ``EARLY_FRAME``, BIST entry and a core reset. The next frame is sent only
+after its last beat.
+
+A frame whose subframe 3 is not yet complete stops at once on any abort, and
+a complete one on the three exceptions above. A frame stopped this way is
+shorter than 8,192 beats and is not counted in FRAMES, and the next frame
+starts with ``out_frame``.
+
+A build with ``LANES`` = 2 can send beats in consecutive cycles, and its last
+beat comes at most 4,608 cycles after the last pixel of subframe 3.
 
 4 Registers
 ===========
@@ -193,7 +213,8 @@ Bits   Name          Access  Reset  Function
 1      LONG_LINE     W1C     0      a line had a 65th pixel
 2      LINE_COUNT    W1C     0      a subframe had other than 64 lines
 3      PHASE_ORDER   W1C     0      a subframe came with an unexpected phase
-4      EARLY_FRAME   W1C     0      a phase 0 subframe started during the drain
+4      EARLY_FRAME   W1C     0      a phase 0 subframe started too early after
+                                    the last frame (section 2)
 5      GAP           W1C     0      a subframe started during the row 63 update
 =====  ============  ======  =====  ==============================================
 
@@ -279,11 +300,22 @@ KERNEL writes during a frame        Read back at once. The lanes change only at 
                                     completes within a few cycles of that pixel is included is free.
 STEP and CTRL.UPD writes during     Read back at once, used from the next frame's first pixel.
 a frame
-CTRL.EN cleared during a frame      The frame is aborted and later pixels are dropped.
+CTRL.EN cleared during a frame      The frame being received is aborted and later pixels are dropped.
+Tag error or CTRL.EN cleared while  The frame being received is aborted. A previous frame whose
+the lanes send the previous frame   subframe 3 is complete is sent in full and counted in FRAMES.
+Phase 0 ``in_frame`` before 6,272   ``EARLY_FRAME``. The previous frame stops at once, short and not
+beats of the previous frame are     counted, and the pixel starts the new frame.
+sent (section 2)
+Phase 0 ``in_frame`` that raises    ``GAP``, and the subframe is not taken. The previous frame stops or
+``GAP`` after subframe 3            is sent in full by the rule for ``EARLY_FRAME`` above, and whether
+                                    ``EARLY_FRAME`` is also set is free. Within 16 cycles of the last
+                                    pixel the previous frame may stop in any case, which is free.
 STEP write with K outside 2 to 8    PSLVERR, STEP unchanged.
 ERRORS clear and a new error        The bit stays set.
-BIST entry during traffic           The frame is aborted (short frame at the output), pixels are
-                                    dropped during BIST, and after exit the input waits for phase 0.
+BIST entry during traffic           The frame being received is aborted and the frame on the output
+                                    stops at once, even if its subframe 3 is complete (short frame).
+                                    Pixels are dropped during BIST, and after exit the input waits
+                                    for phase 0.
 APB window access during BIST       PSLVERR and no memory effect, from the cycle in which the core sees
                                     ``bist_en`` high until the exit is complete. A window access that
                                     the core started earlier completes normally before the macros
@@ -304,9 +336,10 @@ APB reset during an APB transfer    The slave is cleared and drops the request. 
 --------------
 
 ``rst_n`` clears the input, the pipeline, the lanes, the register file and
-the BIST sequencer. It aborts the frame, and the maps and phase banks keep
-their content. Pixels are dropped during it and afterwards, because CTRL.EN
-is then low. The outputs ``out_valid`` and ``out_frame`` are low during it.
+the BIST sequencer. It aborts the frame being received and stops the frame on
+the output at once, and the maps and phase banks keep their content. Pixels
+are dropped during it and afterwards, because CTRL.EN is then low. The
+outputs ``out_valid`` and ``out_frame`` are low during it.
 
 APB transfers during a core reset complete with PSLVERR and no effect, unless
 acknowledged before it (section 5). A transfer whose access phase starts at
@@ -341,7 +374,8 @@ is sampled high, and from X0, the first edge at which it is sampled low.
 =======================================================  ================================
 Event                                                    Edge
 =======================================================  ================================
-Frame aborted, pixels dropped, window access refused     within 40 ns of E0
+Frame aborted, output frame stopped, pixels dropped,     within 40 ns of E0
+window access refused
 Accesses presented and ignored                           E0 to E7
 First access taken                                       E8
 Read presented at edge n, data on ``bist_dout``          after n + 1, until n + 2
@@ -352,7 +386,10 @@ Functional access resumes, input waits for phase 0       about 70 ns after X0
 =======================================================  ================================
 
 A write goes to every macro whose ``bist_men`` bit is set, with ``bist_bm``
-as a bit mask. ``bist_dout`` is zero while ``bist_en`` is low. ``bist_en``
+as a bit mask. Read data passes from the macro through its wrapper's capture
+register on ``clk`` and is registered into ``bist_dout`` at edge n + 1, so
+``clk`` must run at its 9.71 ns period during BIST. A read can be presented at
+every edge. ``bist_dout`` is zero while ``bist_en`` is low. ``bist_en``
 must stay low for at least two ``pclk`` cycles between BIST sessions. The
 macros' rule of no access in the cycle before and after A_BIST_EN changes is
 kept by the design for any input that follows this section.

@@ -25,11 +25,11 @@ Settle gap at full load        8,704 cycles between subframes
 Frame at full load             4 x 12,800 = 51,200 cycles
 Output frame                   16,384 pixels in 8,192 beats of two pixels
 Drain bound                    4,608 cycles (12,800 with one lane)
-Lanes (``LANES``)              1 or 2, one output pixel a cycle each
+Lanes (``LANES``)              1 (2 supported), one output pixel a cycle each
 Memories                       six RM_IHPSG13_1P_1024x64_c2_bm_bist
 Core clock ``clk``             9.71 ns (103 MHz)
 APB clock ``pclk``             40 ns, asynchronous to ``clk``
-Planned size                   31,000 placed cells at ``LANES`` = 2
+Planned size                   31,000 placed cells, which sets ``LANES``
 =============================  =================================================
 
 The ports, the registers and every outcome that a testbench can observe are
@@ -147,7 +147,8 @@ Bit              Cause
 ``LINE_COUNT``   ``in_frame`` after fewer than 64 complete lines, or a pixel after
                  the 64th line other than an ``in_frame``
 ``PHASE_ORDER``  ``in_frame`` with a phase other than the one expected next
-``EARLY_FRAME``  a phase 0 subframe starts while the lanes still drain the last frame
+``EARLY_FRAME``  a phase 0 subframe starts after a complete subframe 3 while more than
+                 15 row pairs of that frame remain to be sent (section 4.4)
 ``GAP``          ``in_frame`` while the updater still works on row 63
 ===============  ===================================================================
 
@@ -181,44 +182,66 @@ or paused input never lets them read a row before it is written.
 4.3 Drain
 ---------
 
-At full load the interlock first releases about 130 cycles into subframe 3.
-Row 1 of subframe 3 is complete after 128 pixels, and the corrector and
-interleaver add a few cycles. A row pair then takes about 132 cycles with two
-lanes (128 beats and about four cycles of window fill) and about 260 with one.
-The input delivers a subframe row every 64 cycles, so the lanes fall behind
-the writer and the interlock does not engage again. With a slower input it
-engages on every row pair, but once the last pixel has arrived at most two row
-pairs remain.
+At full load the interlock first releases about 130 cycles into subframe 3,
+once row 1 of subframe 3 is written. The input delivers a subframe row every
+64 cycles, so the lanes fall behind the writer and the interlock does not
+engage again. The sweep then runs without a gap between row pairs, at 128
+cycles a row pair with two lanes and 256 with one, and its first beat leaves
+about 150 cycles after the first pixel of subframe 3. With a slower input the
+interlock engages on every row pair, but once the last pixel has arrived at
+most two row pairs remain.
 
-The estimates below count from the first pixel of subframe 3, whose last
-pixel comes 4,095 cycles later. The lane pipeline adds about 10 cycles to the
-last beat.
+The drain is counted from the last pixel of subframe 3 to the last beat of
+the frame. The testbench run ``+test=workload`` measures it as
+``drain_cycles``, and the figures are listed below.
 
-============================  ======================  ======================
-Quantity                      Two lanes               One lane
-============================  ======================  ======================
-Interlock release             about 130               about 130
-Sweep of 64 row pairs         64 x 132 = 8,448        64 x 260 = 16,640
-Last beat                     about 8,590             about 16,780
-After the last pixel          about 4,500             about 12,700
-Bound                         4,608                   12,800
-============================  ======================  ======================
+==============================  ======================  ======================
+Quantity                        Two lanes               One lane
+==============================  ======================  ======================
+Sweep of 64 row pairs           64 x 128 = 8,192        64 x 256 = 16,384
+First beat after first pixel    about 150               about 150
+Drain, 150 + sweep - 4,095      about 4,250             about 12,440
+Measured ``drain_cycles``       4,247                   12,439
+Bound                           4,608                   12,800
+==============================  ======================  ======================
 
-These figures are estimates and are replaced by the testbench's measured
-``drain_cycles`` once it runs. The margin of about 100 cycles is the whole
-allowance for grant delays on the phase banks, so the window fetch must
-absorb a one-cycle delay of a bank read behind an interleaver write without
-losing a beat.
+Both lane counts keep 361 cycles to the bound. The sweep holds its rate while
+the interleaver writes bank 3, so the window fetch absorbs a bank read delayed
+behind an interleaver write without losing a beat.
 
-With two lanes the last beat leaves about 4,200 cycles before the next
-frame's subframe 0 can start writing bank 0. With one lane the drain is
-longer than the 8,704-cycle settle gap, and the next frame's subframe 0
-starts while about 15 row pairs remain. The writer reaches row 62 of bank 0,
-which the last row pair reads, about 3,970 cycles after that subframe's first
-pixel, when the lanes are finishing that row pair, so the margin is a few tens
-of cycles at best. ``EARLY_FRAME`` as stated in section 3.3 would also abort
-every such frame. One-lane operation at full load is therefore open in this
-revision.
+4.4 Overlap with the next frame
+-------------------------------
+
+With one lane the drain is longer than the 8,704-cycle settle gap, so the
+lanes are still sweeping a frame when the next frame's subframe 0 arrives and
+overwrites phase bank 0. Once all 64 rows of subframe 3 are written, the frame
+is sealed. The sweep then no longer depends on ``rows3``, which the next
+``frame_start`` clears, and it finishes its remaining row pairs. The next
+sweep starts only after its last beat.
+
+The last row pair reads bank 0 row 62, and the writer at one pixel a cycle
+overwrites the last words of that row about 4,040 cycles after the first pixel
+of subframe 0. Fifteen row pairs take 15 x 256 = 3,840 cycles with one lane.
+``EARLY_FRAME`` is therefore raised when a phase 0 subframe
+starts after a complete subframe 3 while more than 15 row pairs of that frame
+remain, that is while fewer than 49 row pairs (6,272 beats) have been sent.
+The sweep of that frame is then stopped (section 5.3). The margins that
+follow from this rule at one lane are listed below.
+
+=======================================================  ============
+Quantity                                                 Cycles
+=======================================================  ============
+Earliest phase 0 start without ``EARLY_FRAME``, idle     8,598
+cycles after the last pixel (12,439 - 3,840 - 1)
+Settle gap at full load                                  8,704
+Last lane read of bank 0 row 62 ahead of its             241
+overwrite, earliest start
+Same at full load                                        347
+=======================================================  ============
+
+Full load therefore clears the ``EARLY_FRAME`` window by 106 cycles. With two
+lanes the drain of 4,247 cycles ends within the settle gap, so the frames do
+not overlap at full load.
 
 5 Memories and port schedule
 ============================
@@ -278,25 +301,41 @@ pixel is taken.
 5.3 Frame abort
 ---------------
 
-A tag error, ``CTRL.EN`` falling, BIST entry and a core reset abort the
-current frame. The lanes stop at once, drop the beats that remain, clear the
-row interlock and restart at row pair 0 with the next frame, whose first beat
-carries ``out_frame``. A frame that ends early is therefore shorter than 8,192
-beats, and the formatter discards it. The corrector, updater and interleaver
-drop the pixels in flight, and the updater drops every offset update not yet
-written, those of row 63 included. An offset word is therefore either updated
-or left as it was, never half written.
+A tag error, ``CTRL.EN`` falling, BIST entry and a core reset abort the frame
+being received. The corrector, updater and interleaver drop the pixels in
+flight, and an interleaver write already issued still lands in its bank. The
+updater drops every offset update not yet written, those of row 63 included,
+so no write of the old frame can land after the new frame has read the word.
+An offset word is therefore either updated or left as it was, never half
+written.
+
+The lanes stop at once only if the frame they sweep is not yet sealed
+(section 4.4), or on ``EARLY_FRAME``, BIST entry or a core reset. They then
+drop the beats that remain, clear the row interlock and restart at row pair 0
+with the next frame, whose first beat carries ``out_frame``. A frame that ends
+early is shorter than 8,192 beats, and the formatter discards it. The effect
+of each abort on the frame being sent is given below.
+
+==================================  ====================  ====================
+Cause                               Frame not sealed      Sealed frame
+==================================  ====================  ====================
+Tag error other than EARLY_FRAME    stopped               sent in full
+``EARLY_FRAME``                     cannot occur          stopped
+``CTRL.EN`` falling                 stopped               sent in full
+BIST entry                          stopped               stopped
+Core reset                          stopped               stopped
+==================================  ====================  ====================
 
 5.4 Read capture and BIST branch
 --------------------------------
 
 Macro read data (clock to ``A_DOUT`` is 7.3 to 7.6 ns at the slow corner) is
 captured at the macro's pin edge and moves across the block in the next
-cycle. Each ``A_DOUT`` bit also drives one ``sg13g2_buf_1`` at the pin
-(``g_bist_buf``), which feeds the BIST read multiplexer and nothing else.
-These buffers are kept through synthesis and placement because the BIST read
-timing exception starts at their outputs (section 6.6). ``A_DLY`` is tied
-high.
+cycle. The capture register is the only load of ``A_DOUT``. During BIST its
+clock gate is enabled in every ``clk`` cycle, because the enable includes
+A_BIST_EN, and the register feeds the ``pclk`` read multiplexer in
+``msr_bist``. The BIST read crossing therefore starts at a register
+(section 6.6). ``A_DLY`` is tied high.
 
 6 Clocks, resets and modes
 ==========================
@@ -419,14 +458,15 @@ Gate                   Clock and place                   Enable
 =====================  ================================  ===========================================
 Front-end root         ``clk``, ``u_front_gate`` in      corrector, updater or interleaver awake,
                        the top level                     a pixel, a frame abort, reset
-Deconvolution root     ``clk``, at the input of          drain busy, a frame abort, reset
-                       ``msr_deconv``
+Deconvolution root     ``clk``, at the input of          drain busy, a stop of the lanes, the clear
+                       ``msr_deconv``                    of a finished sweep, reset
 Register file root     ``clk``, at the input of          an APB access, a window access, an
                        ``msr_regfile``                   acknowledge to clear, a status event, reset
 Leaf gates             below a root gate, one per        the group's own load enable, or reset
                        register group with an enable
 Macro clock            ``clk``, one per ``msr_sram``     a request on any port of that macro
-Capture clock          ``clk``, one per ``msr_sram``     a read started in the previous cycle
+Capture clock          ``clk``, one per ``msr_sram``     a read started in the previous cycle,
+                                                         or A_BIST_EN
 BIST clock             ``pclk``, in ``msr_bist``         ``bist_en``, test enable tied low
 =====================  ================================  ===========================================
 
@@ -482,20 +522,36 @@ Signal                        Direction    Scheme
 ``bist_en``                   pin to clk   two-flop synchronizer
 ``bist_ready``                clk to pclk  two-flop synchronizer
 ``bist_go``                   pclk to clk  two-flop synchronizer
-BIST read branch              clk to pclk  launched on ``A_BIST_CLK``, bounded from the
-                                           ``g_bist_buf`` outputs
+BIST read                     clk to pclk  six capture registers, clocked in every
+                                           cycle during BIST, into ``u_bist/bist_dout``
 ``rst_n``, ``presetn``        pin          reset synchronizer, asynchronous assertion
 ============================  ===========  ===========================================
 
-The kit's Liberty has no arc from ``A_BIST_CLK`` to ``A_DOUT``, so the timer
-sees the BIST read data as launched by ``A_CLK``. The BIST read exception
-therefore runs from the outputs of the ``g_bist_buf`` buffers to the ``pclk``
-register behind the multiplexer. It never starts at ``A_DOUT``, because a
-path segment starting there would cut the functional read path and hide the
-macro's access time from placement, clock scheduling, repair and sign-off.
-The capture paths of section 11.1 must start at ``A_CLK`` and include the
-macro delay. The BIST read itself has one ``pclk`` period, about 30 ns after
-the access time, so 9.71 ns is a conservative bound.
+The kit's Liberty has no arc from ``A_BIST_CLK`` to ``A_DOUT``. During BIST
+each capture register samples ``A_DOUT`` in every ``clk`` cycle, and the BIST
+read bound runs from the six capture registers to ``u_bist/bist_dout``. No
+exception touches ``A_DOUT``, so the functional read path from ``A_CLK``
+through ``A_DOUT`` to the capture register keeps the macro's access time
+(7.7 ns at the slow corner, section 11.1) in placement, clock scheduling,
+repair and sign-off.
+
+A BIST read is taken at the ``pclk`` edge E. Its timing is derived below.
+
+=================================================  ==============
+Step                                               Time after E
+=================================================  ==============
+``A_DOUT`` valid                                   about 7.6 ns
+Taken by the next ``clk`` edge                     by 17.3 ns
+Taken by a second edge, if the first caught it     by 27.0 ns
+changing
+Through the crossing, at most 9.71 ns              by 36.7 ns
+Sampled into ``bist_dout`` at the next ``pclk``    40.0 ns
+edge
+=================================================  ==============
+
+Read data therefore appears on ``bist_dout`` after the second ``pclk`` edge
+from the request (section 8.1), with 3.3 ns to spare. The read depends on
+``clk`` running at its functional period during BIST.
 
 ``A_BIST_EN`` has no timing check in the kit's Liberty. Its timing is set by
 the sequencer's idle cycles around every change (section 8).
@@ -595,8 +651,9 @@ complete with PSLVERR although the access was done.
 The BIST bus is shared by the six macros. A write goes to every macro whose
 ``bist_men`` bit is set, and ``bist_sel`` picks the macro whose read data
 drives ``bist_dout`` (0 gain, 1 offset, 2 to 5 phase bank 0 to 3). Read data
-appears on ``bist_dout`` after the second ``pclk`` edge from the read request
-and is low while BIST is off.
+passes through the wrappers' capture registers (section 6.6), appears on
+``bist_dout`` after the second ``pclk`` edge from the read request and is low
+while BIST is off.
 
 While ``scan_en`` is high every A_MEN, A_BIST_EN and A_BIST_MEN is held low.
 
@@ -605,15 +662,21 @@ While ``scan_en`` is high every A_MEN, A_BIST_EN and A_BIST_MEN is held low.
 
 The macro allows no access in the cycle before and after A_BIST_EN changes.
 Entry runs as follows. The register file synchronizes ``bist_en`` into the
-``clk`` domain, aborts the frame, waits until the pipeline has no memory
-access left, holds every A_MEN low for one cycle, sets A_BIST_EN from a
-``clk`` register, waits one more cycle and raises its ready level. The
-``pclk`` side synchronizes ready and enables A_BIST_MEN from a ``pclk``
-register. Accesses are taken from the eighth ``pclk`` rising edge after the
-first one at which ``bist_en`` is sampled high. An access presented earlier is
-ignored. Exit starts when ``pclk`` samples ``bist_en`` low. A_BIST_MEN is off
-from that edge, and the sequencer clears A_BIST_EN only after it has seen the
-``pclk`` side's enable fall, then holds A_MEN low for one more cycle.
+``clk`` domain, and the frame is aborted and the lanes stop, even on a sealed
+frame. The sequencer waits for two consecutive cycles in which
+``front_busy``, ``drain_busy`` and the map window are all low, holds every
+A_MEN low for one cycle, sets A_BIST_EN from a ``clk`` register, waits one
+more cycle and raises its ready level. The ``pclk`` side synchronizes ready
+and sets ``bist_go``, which enables A_BIST_MEN, so that the first access is
+taken at edge E8, counting the first edge that samples ``bist_en`` high as
+E0. An access presented earlier is ignored.
+
+Exit starts when ``pclk`` samples ``bist_en`` low. ``bist_go`` and with it
+A_BIST_MEN are off from that edge. The sequencer trusts its synchronized
+``bist_go`` only once its synchronized ``bist_en`` has been low for three
+cycles, because a ``bist_go`` set just before the pin fell can reach the core
+a cycle after the pin's own synchronizer. It then clears A_BIST_EN and holds
+A_MEN low for one more cycle.
 
 The entry is timed below from E0, the first ``pclk`` edge at which
 ``bist_en`` is sampled high, and from s0, the ``clk`` edge at which the
@@ -623,7 +686,8 @@ sequencer leaves idle.
 Step                                              Time                      Count
 ================================================  ========================  ====================
 ``bist_en`` through the ``clk`` synchronizer      s0 at most E0 + 29.1 ns   3 ``clk``
-Frame aborted, pixels and window access refused   from s0
+Frame aborted, lanes stopped, pixels and window   from s0
+access refused
 Front end, lanes and window idle two cycles       s0 + 2 or later           2 ``clk`` or more
 Every A_MEN held low                              one cycle                 1 ``clk``
 A_BIST_EN set from a ``clk`` register             next edge                 1 ``clk``
@@ -648,8 +712,8 @@ Step                                              Time                      Coun
 ================================================  ========================  ====================
 A_BIST_MEN enable and ``bist_dout`` cleared       at X0                     \-
 ``A_BIST_CLK`` stops                              no pulse at X0            \-
-Enable fall and ``bist_en`` seen in ``clk``       3 ``clk``                 3 ``clk``
-Both seen low for three cycles                    then                      3 ``clk``
+``bist_en`` seen low in ``clk``                   at most 3 ``clk``         3 ``clk``
+``bist_en`` low three cycles, ``bist_go`` low     then                      3 ``clk``
 A_BIST_EN and ready cleared                       next edge                 1 ``clk``
 Every A_MEN held low                              one cycle                 1 ``clk``
 Input waits for phase 0                           from then                 \-
@@ -684,8 +748,10 @@ between units are these.
 - ``pix_*`` from ``msr_input`` is one accepted pixel a cycle at most, with its
   row and column, after the tag check. ``frame_start`` is high with the first
   pixel of a phase 0 subframe. ``frame_abort`` is a one-cycle pulse that
-  clears the frame in every unit. ``tag_error`` bits are one-cycle pulses in
-  the bit order of ERRORS.
+  clears the frame being received in every unit, and stops the lanes only
+  while their frame is not sealed. ``sweep_abort`` is a one-cycle pulse on
+  ``EARLY_FRAME`` or BIST entry that stops the lanes in any case.
+  ``tag_error`` bits are one-cycle pulses in the bit order of ERRORS.
 - ``msr_corrector`` raises ``map_read`` with ``map_addr`` in the cycle in which
   a pixel with column mod 4 = 0 is taken. Port A is always granted, and the
   gain and offset words are in ``gain_rdata`` and ``offset_rdata`` two cycles
@@ -702,7 +768,10 @@ between units are these.
 - ``msr_deconv`` reads the phase banks on port B. A read granted in cycle t
   (``bank_gnt``) has its word in ``bank_rdata`` in cycle t+2. ``drain_busy``
   is high from the cycle in which ``rows3`` leaves 0 until the last beat of
-  that frame has been sent, and ``frame_done`` pulses with that beat.
+  that frame has been sent, and ``frame_done`` pulses with that beat. The
+  frame is sealed once ``rows3`` reaches 64. ``early_window`` is high while
+  ``drain_busy`` is high, subframe 3 is completely written and fewer than 49
+  row pairs have been sent. ``msr_input`` raises ``EARLY_FRAME`` from it.
 - Port C requests from ``msr_regfile`` are held until ``win_gnt``, and the
   read word is valid in ``map_rdata`` when ``win_rvalid`` is high.
 - Every ``wake`` output is high in each cycle in which a register of that unit
@@ -837,7 +906,7 @@ Lane multiply, 18-bit unsigned by 10-bit    one register stage with Booth recodi
 signed, with the reduction                  about 7.4 ns against 8.6 ns
 Every other register-to-register path       9.71 - 0.29 ns, scan mux included, within 5%
                                             at placement
-Crossings                                   ``set_max_delay`` 9.71 ns
+Crossings, BIST read included               ``set_max_delay`` 9.71 ns (section 6.6)
 Pixel input                                 3.9 ns input delay, 5.5 ns left inside
 Output stream                               4.9 ns output delay, 4.5 ns left inside
 APB, BIST, scan                             18 ns in and out, 21.7 ns left inside
@@ -846,11 +915,17 @@ APB, BIST, scan                             18 ns in and out, 21.7 ns left insid
 Pre-add, multiply and final add in one stage would take about 8.2 ns before
 OCV, so the pre-add has its own stage.
 
+The first placement, at ``LANES`` = 2 with ideal clocks, met ``clk`` with
+0.42 ns of slack on the path from the window's edge selects into the pre-add.
+With one lane a 2:1 multiplexer, which picks the even or the odd window rows
+and whose select drives 400 bits, sits on the same path, so that path must be
+checked again at the first placement with ``LANES`` = 1.
+
 12 Size
 =======
 
-The size estimate below sets ``LANES``, and the limits cap synthesis at twice
-the planned total.
+The size estimate below was made for two lanes. The limits cap synthesis at
+twice the planned total.
 
 ================================================  ======  ======
 Part                                              Flops   Cells
@@ -865,9 +940,10 @@ Total                                             6,200   31,000
 ================================================  ======  ======
 
 Every flop's ``RESET_B`` is tied high. Shared tie cells of fanout 8 add about
-800 cells, and one tie a flop would add 6,200. At the first synthesis the
-cells are counted with ties for ``LANES`` = 1 and 2, and ``LANES`` takes the
-value whose count is nearest 31,000 placed cells.
+800 cells, and one tie a flop would add 6,200. ``LANES`` takes the value whose
+placed cell count, ties included, is nearest 31,000. By this rule
+``LANES`` = 1, the default of ``msr``. The counts for both values are kept in
+the run records.
 
 13 Power
 ========

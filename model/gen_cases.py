@@ -254,6 +254,16 @@ def case_tags():
     # restart: phase 0 after line 31 of subframe 3, the new frame completes
     stimulus.subframe(3, raws[3], SETTLE, stop=32 * SIZE)
     stimulus.frame(random_scene(rng), idle=500)
+
+    # SHORT_LINE in line 10 of the next subframe 0, then CTRL.EN dropped in
+    # line 6 of the one after, both while the sealed frame drains
+    raws = random_scene(rng)
+    stimulus.subframe(0, raws[0], SETTLE, stop=10 * SIZE + 10)
+    stimulus.pixel(raws[0][10, 10], 200, line=1)
+    raws = random_scene(rng)
+    stimulus.subframe(0, raws[0], 200, stop=6 * SIZE)
+    stimulus.pixel(raws[0][6, 0], 200, line=1)
+    stimulus.command(msr.ENABLE_DROP)
     return gain, offset, configs, stimulus
 
 
@@ -331,11 +341,20 @@ def check_case(name, result):
     require(len(result.images) == expected_frames[name], name, "its frame count")
     expected_events = {
         "tags": [msr.SHORT_LINE, msr.LONG_LINE, msr.PHASE_ORDER, msr.GAP,
-                 msr.LINE_COUNT, msr.EARLY_FRAME, msr.LINE_COUNT],
+                 msr.LINE_COUNT, msr.EARLY_FRAME, msr.LINE_COUNT, msr.SHORT_LINE],
         "reset": [msr.SHORT_LINE],
     }
     events = [errors for _, errors in result.events]
     require(events == expected_events.get(name, []), name, "its tag errors %s" % events)
+    spared = [cause for _, cause in result.spared]
+    require(spared == (["error", "enable"] if name == "tags" else []), name,
+            "the aborts that leave a sealed frame draining %s" % spared)
+
+    # The EARLY_FRAME limit is near 8,598 cycles with one lane and 2,325 with
+    # two, so no start may fall between them.
+    for gap in result.start_gaps:
+        require(gap < 2000 or gap >= SETTLE, name,
+                "a phase 0 start clear of the EARLY_FRAME band (%d cycles)" % gap)
     if name == "limits":
         for key in ("correct_low", "correct_high", "update_low", "update_high",
                     "kernel_low", "kernel_high", "presum_top"):

@@ -12,8 +12,23 @@ FRAME_SIZE = 2 * SIZE
 BEATS = FRAME_SIZE * FRAME_SIZE // 2
 
 GAP_CYCLES = 96
-EARLY_CYCLES = 4000
 DRAIN_CYCLES = 12800
+
+# One lane sends a beat at most every second cycle, from the cycle after row 1
+# of subframe 3 is complete.
+BEAT_CYCLES = 2
+
+# EARLY_FRAME needs more than 15 row pairs of the sealed frame still to send.
+# The one-lane drain at full load ends about 12,439 cycles after the last
+# pixel and a row pair takes 256 cycles, so a start after g idle cycles is
+# early while g < 12,439 - 1 - 15 x 256 = 8,598. The model refuses a start
+# within EARLY_MARGIN of that limit.
+EARLY_ROW_PAIRS = 15
+EARLY_CYCLES = 8598
+EARLY_MARGIN = 100
+
+# An abort that cuts a sealed frame must fall this far inside its drain.
+DRAIN_MARGIN = 300
 
 # An abort this close to the pixel that starts an offset update leaves the
 # outcome to the pipeline latency, so the model refuses such a stimulus.
@@ -34,6 +49,7 @@ BIST = 0x0001
 NEXT_CONFIG = 0x0002
 CORE_RESET = 0x0003
 IDLE = 0x0004
+ENABLE_DROP = 0x0005
 IDLE_UNIT = 16384
 
 # (row, column) place of each phase in the interleaved frame
@@ -200,6 +216,8 @@ class Result:
         self.aborted = 0
         self.unfinished = 0
         self.events = []
+        self.spared = []
+        self.start_gaps = []
         self.stats = {
             "correct_low": 0,
             "correct_high": 0,
@@ -245,7 +263,7 @@ class Model:
         self.flush = None
         self.record = None
 
-        # frame whose lanes may still be draining
+        # sealed frame whose lanes may still be draining
         self.drain = None
 
     # ------------------------------------------------------------------------
@@ -278,19 +296,36 @@ class Model:
                     top |= sums[u, v] >= 131072
         stats["presum_top"] += int(np.count_nonzero(top))
 
-    def abort_drain(self, exact):
+    def beats_left(self):
+        # fewest beats of the sealed frame that can still be unsent
+        sent = max(0, self.clock - self.drain["row1_time"] + 1) // BEAT_CYCLES
+        return BEATS - min(BEATS, sent)
+
+    def surely_draining(self):
+        # The clock is a lower bound after a command of unknown length, so the
+        # margin also covers the time until a command's abort takes effect.
+        last_beat = self.drain["row1_time"] + BEAT_CYCLES * BEATS - 1
+        return self.clock + DRAIN_MARGIN < last_beat
+
+    def cut_drain(self):
         if self.drain is None:
             return
         since = self.clock - self.drain["time"] - 1
         if since >= DRAIN_CYCLES:
             self.emit(self.drain)
-        elif exact and since < self.drain["remaining"]:
+        elif self.exact_since(self.drain["index"]) and self.surely_draining():
             self.result.aborted += 1
         else:
             raise AmbiguousStimulus(
-                "word %d: abort %d cycles after the last pixel of a frame, "
+                "word %d: abort %d cycles after the last pixel of a sealed frame, "
                 "whose output may or may not be complete" % (self.index, since))
         self.drain = None
+
+    def spare_drain(self, cause):
+        if self.drain is None:
+            return
+        if self.exact_since(self.drain["index"]) and self.surely_draining():
+            self.result.spared.append((self.index, cause))
 
     def check_hazard(self, trigger, changed, window):
         close = changed & (self.clock - trigger < window)
@@ -371,20 +406,16 @@ class Model:
             self.finish_frame()
 
     def finish_frame(self):
-        # Row pair 0 waits for row 1 of subframe 3, and two lanes send at
-        # most one beat a cycle, so this many beats are left at the last pixel.
-        row1_time = self.times[2 * SIZE - 1]
-        remaining = BEATS - max(0, self.clock - row1_time)
         self.drain = {
             "frame": self.frame,
             "image": interleave(self.frame["subframes"]),
             "time": self.clock,
             "index": self.index,
-            "remaining": remaining,
+            "row1_time": self.times[2 * SIZE - 1],
         }
         self.frame = None
 
-    def abort(self, exact):
+    def abort(self, cut, cause):
         if self.state == "subframe":
             self.finish_subframe(complete=False)
         if self.state in ("subframe", "between") and self.record is not None:
@@ -394,7 +425,12 @@ class Model:
         if self.frame is not None:
             self.result.aborted += 1
             self.frame = None
-        self.abort_drain(exact)
+
+        # A sealed frame is cut only by EARLY_FRAME, BIST and a core reset.
+        if cut:
+            self.cut_drain()
+        else:
+            self.spare_drain(cause)
         self.state = "wait"
 
     # ------------------------------------------------------------------------
@@ -409,16 +445,28 @@ class Model:
                 if not exact:
                     raise AmbiguousStimulus("word %d: GAP depends on a command's length" % self.index)
                 errors |= GAP
-            if phase == 0 and self.drain is not None and gap < EARLY_CYCLES:
-                if not exact:
-                    raise AmbiguousStimulus("word %d: EARLY_FRAME depends on a command's length" % self.index)
+        if phase == 0 and self.drain is not None:
+            gap = self.clock - self.drain["time"] - 1
+            exact = self.exact_since(self.drain["index"])
+            self.result.start_gaps.append(gap)
+            if not exact and gap < EARLY_CYCLES + EARLY_MARGIN:
+                raise AmbiguousStimulus("word %d: EARLY_FRAME depends on a command's length" % self.index)
+            if abs(gap - EARLY_CYCLES) < EARLY_MARGIN:
+                raise AmbiguousStimulus(
+                    "word %d: phase 0 start %d cycles after a sealed frame, at the "
+                    "EARLY_FRAME limit" % (self.index, gap))
+            if gap < EARLY_CYCLES:
+                if self.beats_left() <= (EARLY_ROW_PAIRS + 1) * FRAME_SIZE:
+                    raise AmbiguousStimulus(
+                        "word %d: the lanes may have fewer than %d row pairs of the "
+                        "sealed frame left" % (self.index, EARLY_ROW_PAIRS + 1))
                 errors |= EARLY_FRAME
         return errors
 
     def raise_errors(self, errors, phase):
         self.result.errors |= errors
         self.result.events.append((self.index, errors))
-        self.abort(exact=True)
+        self.abort(cut=bool(errors & EARLY_FRAME), cause="error")
         if phase == 0 and not errors & GAP:
             self.start_frame()
             return True
@@ -432,8 +480,8 @@ class Model:
             if frame and phase == 0:
                 errors = self.start_checks(phase)
                 if errors:
-                    self.result.errors |= errors
-                    self.result.events.append((self.index, errors))
+                    if self.raise_errors(errors, phase):
+                        self.accept(data)
                     return
                 self.start_frame()
                 self.accept(data)
@@ -486,20 +534,22 @@ class Model:
             self.retire_drain()
             return
 
-        self.last_unknown = self.index
         if code == BIST:
-            self.abort(exact=False)
+            self.abort(cut=True, cause="bist")
             self.flush = None
         elif code == NEXT_CONFIG:
             if self.config_index + 1 >= len(self.configs):
                 raise ValueError("word %d: no configuration left to load" % self.index)
             self.config_index += 1
         elif code == CORE_RESET:
-            self.abort(exact=False)
+            self.abort(cut=True, cause="reset")
             self.flush = None
             self.result.errors = 0
+        elif code == ENABLE_DROP:
+            self.abort(cut=False, cause="enable")
         else:
             raise ValueError("word %d: unknown command 0x%04x" % (self.index, code))
+        self.last_unknown = self.index
 
     # ------------------------------------------------------------------------
     # Whole stimulus

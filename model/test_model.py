@@ -468,7 +468,7 @@ class SequenceTest(unittest.TestCase):
 
     def test_early_frame(self):
         # a phase 0 subframe 500 cycles after subframe 3: EARLY_FRAME, the
-        # drained frame is lost and the new one starts at once
+        # sealed frame is cut and the new one starts at once
         first = scene(10)
         second = scene(11)
         words = Words().frame(first, idle=0).frame(second, idle=500)
@@ -479,9 +479,107 @@ class SequenceTest(unittest.TestCase):
         _, offset = reference_frame(first, self.gain, self.offset, self.config)
         image, _ = reference_frame(second, self.gain, offset, self.config)
         self.assertTrue(np.array_equal(result.images[0], image))
-        # at 8704 cycles both frames are sent
+        # one lane still has 17 row pairs to send after 8,000 idle cycles
+        words = Words().frame(first, idle=0).frame(second, idle=8000)
+        result = self.run_model(words)
+        self.assertEqual(result.errors, msr.EARLY_FRAME)
+        self.assertEqual(len(result.images), 1)
+        # at 8,704 cycles both frames are sent
         words = Words().frame(first, idle=0).frame(second, idle=8704)
-        self.assertEqual(len(self.run_model(words).images), 2)
+        result = self.run_model(words)
+        self.assertEqual(result.errors, 0)
+        self.assertEqual(len(result.images), 2)
+        self.assertEqual(result.start_gaps, [8704])
+        # next to the limit the outcome is left open
+        words = Words().frame(first, idle=0).frame(second, idle=8598)
+        with self.assertRaisesRegex(msr.AmbiguousStimulus, "EARLY_FRAME limit"):
+            self.run_model(words)
+
+    def test_early_frame_after_slow_subframe_3(self):
+        # with a pixel every fourth cycle the lanes keep up with subframe 3,
+        # so a start 500 cycles later may find few row pairs left
+        first = scene(10)
+        words = Words()
+        for phase in range(3):
+            words.subframe(phase, first[phase], 8704)
+        flat = first[3].reshape(-1)
+        for index in range(msr.PIXELS):
+            words.pixel(flat[index], 8704 if index == 0 else 3, index == 0,
+                        index % SIZE == 0 and index > 0, 3)
+        words.subframe(0, first[0], 500, stop=1)
+        with self.assertRaisesRegex(msr.AmbiguousStimulus, "row pairs"):
+            self.run_model(words)
+
+    def test_early_frame_while_waiting(self):
+        # a stray pixel after subframe 3 aborts nothing that is sealed, and a
+        # phase 0 start 502 cycles after the last pixel still cuts the sealed
+        # frame and starts the next at once
+        first = scene(10)
+        second = scene(11)
+        words = Words().frame(first, idle=0).pixel(5, 200, line=1)
+        words.frame(second, idle=300)
+        result = self.run_model(words)
+        self.assertEqual([errors for _, errors in result.events], [msr.LINE_COUNT, msr.EARLY_FRAME])
+        self.assertEqual(result.aborted, 1)
+        self.assertEqual(len(result.images), 1)
+        _, offset = reference_frame(first, self.gain, self.offset, self.config)
+        image, _ = reference_frame(second, self.gain, offset, self.config)
+        self.assertTrue(np.array_equal(result.images[0], image))
+
+    def next_subframe_0(self, raws, row):
+        # subframe 0 of the next frame, 8,704 cycles after the sealed one,
+        # stopped after pixel (row, 0), which comes 200 cycles after its line
+        words = Words().frame(raws[0], idle=0)
+        words.subframe(0, raws[1][0], 8704, stop=row * SIZE)
+        words.pixel(raws[1][0][row, 0], 200, line=1)
+        return words
+
+    def test_tag_error_spares_sealed_frame(self):
+        # SHORT_LINE in line 10 of the next frame's subframe 0, about 9,550
+        # cycles into the 12,439-cycle drain: the sealed frame still comes out
+        raws = [scene(23), scene(24)]
+        words = self.next_subframe_0(raws, 10).pixel(5, 0, line=1)
+        result = self.run_model(words)
+        self.assertEqual(result.errors, msr.SHORT_LINE)
+        self.assertEqual(result.aborted, 1)
+        self.assertEqual(len(result.images), 1)
+        self.assertEqual([cause for _, cause in result.spared], ["error"])
+        image, offset = reference_frame(raws[0], self.gain, self.offset, self.config)
+        self.assertTrue(np.array_equal(result.images[0], image))
+
+    def test_enable_drop_spares_sealed_frame(self):
+        # CTRL.EN falls in line 6 of the next frame's subframe 0: that frame
+        # is aborted without an error, the sealed one still comes out, and
+        # the input waits for phase 0
+        raws = [scene(25), scene(26)]
+        words = self.next_subframe_0(raws, 6).command(msr.ENABLE_DROP)
+        words.subframe(1, raws[1][1], 8704, stop=SIZE)
+        words.frame(raws[1])
+        result = self.run_model(words)
+        self.assertEqual(result.errors, 0)
+        self.assertEqual(result.aborted, 1)
+        self.assertEqual(len(result.images), 2)
+        self.assertEqual([cause for _, cause in result.spared], ["enable"])
+        image, offset = reference_frame(raws[0], self.gain, self.offset, self.config)
+        self.assertTrue(np.array_equal(result.images[0], image))
+        # rows 0 to 4 of the aborted subframe were updated, row 5 was not
+        y = msr.correct(raws[1][0], self.gain, offset)
+        partial = offset.copy()
+        partial[0:5] = msr.update(offset, y, 4)[0:5]
+        image, partial = reference_frame(raws[1], self.gain, partial, self.config)
+        self.assertTrue(np.array_equal(result.images[1], image))
+        self.assertTrue(np.array_equal(result.offset, partial))
+
+    def test_reset_and_bist_cut_sealed_frame(self):
+        # about 9,300 cycles after the last pixel one lane is still sending,
+        # so both cut the sealed frame and the aborted one
+        raws = [scene(27), scene(28)]
+        for code in (msr.CORE_RESET, msr.BIST):
+            words = self.next_subframe_0(raws, 6).command(code)
+            result = self.run_model(words)
+            self.assertEqual(result.aborted, 2)
+            self.assertEqual(len(result.images), 0)
+            self.assertEqual(result.spared, [])
 
     def test_restart_in_subframe_3(self):
         # phase 0 after line 31 of subframe 3: LINE_COUNT, and the new frame
@@ -592,15 +690,25 @@ class SequenceTest(unittest.TestCase):
         self.assertEqual(msr.run(gain, self.offset, configs, words.words).errors, msr.GAP)
 
     def test_refuses_abort_in_drain(self):
-        # a core reset while the lanes may still drain the last frame
-        raws = scene(21)
-        words = Words().frame(raws, idle=0).subframe(0, raws[0], 5000, stop=10)
-        words.command(msr.CORE_RESET)
-        with self.assertRaises(msr.AmbiguousStimulus):
+        # a core reset about 12,300 cycles after the last pixel, near the end
+        # of the one-lane drain
+        raws = [scene(21), scene(29)]
+        words = self.next_subframe_0(raws, 53).command(msr.CORE_RESET)
+        with self.assertRaisesRegex(msr.AmbiguousStimulus, "sealed frame"):
             self.run_model(words)
         # after 16,384 idle cycles the frame is complete
-        words = Words().frame(raws, idle=0).command(msr.IDLE).command(msr.CORE_RESET)
+        words = Words().frame(raws[0], idle=0).command(msr.IDLE).command(msr.CORE_RESET)
         self.assertEqual(len(self.run_model(words).images), 1)
+        # a command of unknown length between the last pixel and the abort
+        words = self.next_subframe_0(raws, 6)
+        words.words.insert(4 * msr.PIXELS, msr.command_word(msr.NEXT_CONFIG))
+        words.command(msr.CORE_RESET)
+        with self.assertRaisesRegex(msr.AmbiguousStimulus, "sealed frame"):
+            self.run_model(words, [self.config, self.config])
+        # the same abort with no command before it cuts the frame
+        words = self.next_subframe_0(raws, 6).command(msr.CORE_RESET)
+        self.assertEqual(self.run_model(words).aborted, 2)
+
 
 if __name__ == "__main__":
     unittest.main()
