@@ -113,6 +113,23 @@ def saturated_band(raw, gain, rows, last_row, last_column):
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
+# Kernel and limits kernels
+# Across the three kernels of the kernel case and the two of the limits case,
+# the radix-4 Booth digits of every coefficient take each of -2, -1, 1 and 2 at
+# every digit position (+2 cannot occur at digit 0). Four kernels would force
+# each position's digits to sum to zero and leave one kernel with a negative
+# sum, so five are used, each summing to about 512 (735 in limits frame 0 for
+# the half-scale check).
+KERNEL_CASE_KERNELS = [
+    [[-348,  466, -154], [ 289, -279,  151], [-137,   89,   22]],
+    [[ 344,  145,  179], [-393,  -90,  418], [ 133,  151, -469]],
+    [[-394, -472,  393], [-206,  402, -167], [ 282, -403,  396]],
+]
+LIMITS_KERNELS = [
+    [[ 511,  102,  413], [-119, -421,  364], [-440, -219,  354]],
+    [[ 141, -293, -442], [ 476,  368, -512], [ 422,  450, -295]],
+]
+
 def case_full2():
     rng = np.random.default_rng(20101)
     gain, offset = realistic_maps(rng)
@@ -126,9 +143,7 @@ def case_full2():
 def case_limits():
     rng = np.random.default_rng(20102)
     gain, offset = realistic_maps(rng)
-    kernel_high = [[511, 128, -32], [128, -64, 16], [-32, 16, -8]]
-    kernel_low = [[511, -256, -1], [-256, 127, -512], [-1, -512, 0]]
-    configs = [msr.Config(2, 1, kernel_high), msr.Config(8, 1, kernel_low)]
+    configs = [msr.Config(2, 1, LIMITS_KERNELS[0]), msr.Config(8, 1, LIMITS_KERNELS[1])]
     raws = [random_scene(rng) for _ in range(2)]
 
     # half scale: y = 32768 over a corner, four codes of 32,768 in each pre-sum
@@ -180,9 +195,9 @@ def case_kernel():
     rng = np.random.default_rng(20103)
     gain, offset = realistic_maps(rng)
     configs = [
-        msr.Config(4, 1, random_kernel(rng)),
-        msr.Config(6, 1, random_kernel(rng)),
-        msr.Config(3, 0, random_kernel(rng)),
+        msr.Config(4, 1, KERNEL_CASE_KERNELS[0]),
+        msr.Config(6, 1, KERNEL_CASE_KERNELS[1]),
+        msr.Config(3, 0, KERNEL_CASE_KERNELS[2]),
     ]
     raws = [random_scene(rng) for _ in range(3)]
     stimulus = Stimulus()
