@@ -1,0 +1,169 @@
+# ----------------------------------------------------------------------------
+# Makefile : msr implementation flow
+# ----------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD   ?= build
+THREADS ?= 4
+
+MSR_ROOT := $(CURDIR)
+DESIGN   := $(BUILD)/msr
+ORFS_WORK = $(abspath $(BUILD))/orfs
+export MSR_ROOT THREADS BUILD
+
+include flow/config.mk
+export RTL_DIR
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Command-line settings other than the build folder and threads change results.
+STAGE_SETTINGS = $(filter-out BUILD=% THREADS=%,$(MAKEOVERRIDES))
+
+# ============================================================================
+# Content-hashed stages
+# ============================================================================
+# run_stage: database, input files, command. The stage runs only when the
+# sha256 of its inputs differs from the one kept beside its database.
+define run_stage
+	@mkdir -p $(DESIGN)
+	@hash=$$( { cat $(2); echo "$(STAGE_SETTINGS)"; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1).sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(notdir $(1)) is up to date"; \
+	else \
+	  rm -f $(1).sha256; \
+	  echo "building $(notdir $(1))"; \
+	  start=$$(date +%s); \
+	  ( $(3) ) || exit 1; \
+	  echo "$(notdir $(1)) took $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(1).sha256; \
+	fi
+endef
+
+RTL_FILES   = $(VERILOG_FILES)
+SDC_FILES   = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+FLOW_COMMON = flow/config.mk flow/load.tcl
+
+.PHONY: synth floorplan pdn place scan cts grt route final gds signoff own-checks ci-flow check-floorplan ci clean
+
+# ============================================================================
+# Synthesis (ORFS)
+# ============================================================================
+ORFS_NETLIST = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/1_2_yosys.v
+
+synth:
+	$(call run_stage,$(DESIGN)/1_synth.v,$(RTL_FILES) flow/config.mk,\
+	  rm -rf $(ORFS_WORK) && \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(MSR_ROOT)/flow/config.mk \
+	    WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_NETLIST) && \
+	  cp $(ORFS_NETLIST) $(DESIGN)/1_synth.v && \
+	  cp $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/synth_stat.txt $(DESIGN)/1_synth_stat.txt)
+
+# ============================================================================
+# Floorplan, power grid, placement (own OpenROAD stages)
+# ============================================================================
+floorplan: synth
+	$(call run_stage,$(DESIGN)/2_floorplan.odb,$(DESIGN)/1_synth.v $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl,\
+	  $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(DESIGN)/2_floorplan.log)
+
+pdn: floorplan
+	$(call run_stage,$(DESIGN)/3_pdn.odb,$(DESIGN)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl,\
+	  $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(DESIGN)/3_pdn.log)
+
+place: pdn
+	$(call run_stage,$(DESIGN)/4_place.odb,$(DESIGN)/3_pdn.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl,\
+	  $(OPENROAD) flow/place.tcl 2>&1 | tee $(DESIGN)/4_place.log)
+
+# ============================================================================
+# Scan, clock tree, routing, fill and GDS (own OpenROAD stages)
+# ============================================================================
+scan: place
+	$(call run_stage,$(DESIGN)/4_scan.odb,$(DESIGN)/4_place.odb $(SDC_FILES) $(FLOW_COMMON) flow/scan.tcl,\
+	  $(OPENROAD) flow/scan.tcl 2>&1 | tee $(DESIGN)/4_scan.log)
+
+cts: scan
+	$(call run_stage,$(DESIGN)/5_cts.odb,$(DESIGN)/4_scan.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl,\
+	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(DESIGN)/5_cts.log)
+
+grt: cts
+	$(call run_stage,$(DESIGN)/6_grt.odb,$(DESIGN)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/grt.tcl,\
+	  $(OPENROAD) flow/grt.tcl 2>&1 | tee $(DESIGN)/6_grt.log)
+
+route: grt
+	$(call run_stage,$(DESIGN)/6_route.odb,$(DESIGN)/6_grt.odb $(FLOW_COMMON) flow/route.tcl,\
+	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(DESIGN)/6_route.log)
+
+final: route
+	$(call run_stage,$(DESIGN)/6_final.odb,$(DESIGN)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl,\
+	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(DESIGN)/6_final.log)
+
+# The GDS is streamed by the platform's KLayout script. The technology file
+# names its LEFs relative to the DEF's folder, so it is written there.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+KIT_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+KIT_GDS      = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+gds: final
+	$(call run_stage,$(DESIGN)/6_final.gds,$(DESIGN)/6_final.def,\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(DESIGN)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(DESIGN) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map && \
+	  GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=msr -rd in_def=$(DESIGN)/6_final.def -rd in_files="$(KIT_GDS)" \
+	    -rd seal_file="" -rd out_file=$(DESIGN)/6_final.gds -rd tech_file=$(DESIGN)/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(DESIGN)/6_gds.log)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The full build from a clean checkout to GDS, every check of the signoff
+# command in both modes and corners, then the project's own scripts.
+SIGNOFF_OUT ?= $(BUILD)/signoff/msr
+OWN_CHECKS  ?= scripts/scan_shift.py scripts/four_state.py scripts/clock_tree.tcl \
+               scripts/gating_share.py scripts/power.py scripts/clock_slew.tcl \
+               scripts/topmetal2.py scripts/utilization.tcl
+
+signoff: gds
+	signoff run signoff/msr.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT); \
+	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+own-checks:
+	@if [ -z "$(strip $(OWN_CHECKS))" ]; then echo "own checks: none listed in OWN_CHECKS"; exit 1; fi; \
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check $$check"; \
+	  case $$check in \
+	    *.py)  python3 $$check ;; \
+	    *.tcl) openroad -no_init -no_splash -exit $$check ;; \
+	    *)     $$check ;; \
+	  esac || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# CI: through global placement, with the checks
+# ============================================================================
+ci-flow: export PLACE_STOP = global
+ci-flow: pdn
+	$(call run_stage,$(DESIGN)/4_global.odb,$(DESIGN)/3_pdn.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl,\
+	  $(OPENROAD) flow/place.tcl 2>&1 | tee $(DESIGN)/4_global.log)
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(DESIGN)/check_floorplan.log
+
+CHECK_DB ?= $(DESIGN)/4_global.odb
+
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl
+
+clean:
+	rm -rf $(DESIGN) $(ORFS_WORK)
+
+# ============================================================================
+# CI: the README's test command
+# ============================================================================
+CI_OUT ?= $(BUILD)/signoff
+
+ci:
+	python3 -m unittest discover -s model
+	signoff run signoff/msr.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(MAKE) --no-print-directory ci-flow
+	signoff run signoff/msr.toml --early $(DESIGN)/4_global.odb --out $(CI_OUT)/early

@@ -1,0 +1,635 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trunk, leaf trees and post-tree repair
+# ----------------------------------------------------------------------------
+set both_corners 1
+source flow/load.tcl
+
+read_db $design/4_scan.odb
+read_constraints constraints/msr_func.sdc
+source $platform/setRC.tcl
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
+set_dont_touch [macro_read_nets]
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+proc um {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc is_clock_gate {inst} {
+    return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+
+# The clock port behind a gate, through gates and buffers.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# A buffer at (x, y) in um that takes input_net and drives a new net, named
+# after it with _out, since a Verilog net and cell can't share a name.
+proc add_buffer {name master_name x y input_net} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+# ============================================================================
+# Sinks of the core clock at the port
+# ============================================================================
+# Root gates feed other gates, leaf gates feed registers or a macro's A_CLK,
+# and the rest are free-running registers.
+set clock_net [[$block findBTerm clk] getNet]
+foreach kind {root leaf free} {
+    set sinks($kind) {}
+}
+foreach iterm [loads_of $clock_net] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+        set kind leaf
+        foreach load [loads_of [[$inst findITerm GCLK] getNet]] {
+            if {[is_clock_gate [$load getInst]]} {
+                set kind root
+            }
+        }
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1"} {
+        set kind free
+    } else {
+        utl::error FLW 40 "[$inst getName] ([[$inst getMaster] getName]) is an unexpected load of clk"
+    }
+    lappend sinks($kind) $iterm
+}
+foreach kind {root leaf free} {
+    utl::info FLW 41 "clk $kind sinks at the port: [llength $sinks($kind)]"
+}
+
+# ============================================================================
+# Macro clock gates at their macros
+# ============================================================================
+# Each macro gate moves beside its A_CLK pin, three rows into the band, so
+# that the gated clock reaches the pin over a few microns.
+set halo [dbu $::env(MACRO_HALO)]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach iterm $sinks(leaf) {
+    set gate [$iterm getInst]
+    foreach load [loads_of [[$gate findITerm GCLK] getNet]] {
+        set macro [$load getInst]
+        if {![[$macro getMaster] isBlock]} continue
+        set pin [$load getBBox]
+        set box [$macro getBBox]
+        if {[$macro getOrient] eq "R0"} {
+            set y [expr {[$box yMin] - $halo - 3 * $row_height}]
+        } else {
+            set y [expr {[$box yMax] + $halo + 2 * $row_height}]
+        }
+        $gate setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] $y
+        $gate setPlacementStatus PLACED
+    }
+}
+
+# ============================================================================
+# BIST clock drivers at the macros
+# ============================================================================
+# The BIST clock gate on pclk reaches all six macros. A buffer beside each
+# A_BIST_CLK pin keeps the last wire short, so the pin's slew limit holds.
+set bist_drivers 0
+foreach macro [instances_of $sram] {
+    set pin_iterm [$macro findITerm A_BIST_CLK]
+    set net [$pin_iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [$pin_iterm getBBox]
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "R0"} {
+        set y [expr {[$box yMin] - $halo - 4 * $row_height}]
+    } else {
+        set y [expr {[$box yMax] + $halo + 3 * $row_height}]
+    }
+    incr bist_drivers
+    $pin_iterm disconnect
+    $pin_iterm connect [add_buffer bist_clk_driver_$bist_drivers sg13g2_buf_8 \
+        [um [expr {([$pin xMin] + [$pin xMax]) / 2}]] [um $y] $net]
+}
+
+# ============================================================================
+# Trunk
+# ============================================================================
+# The clock enters in the north pin channel. The trunk runs straight down
+# the channel to the hub at the middle of the band, with a buffer at least
+# every 500 um.
+lassign [clock_hub] hub_x hub_y
+
+# The keep-out that placement left at the hub is lifted for the clock cells.
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [dbu $hub_x] && [$box xMax] >= [dbu $hub_x] &&
+        [$box yMin] <= [dbu $hub_y] && [$box yMax] >= [dbu $hub_y]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [um [$pin_box yMin]]
+
+set trunk_length [expr {($pin_y - $hub_y) + abs($hub_x - $pin_x)}]
+set trunk_stages [expr {int(ceil($trunk_length / 500.0))}]
+set trunk_step   [expr {$trunk_length / $trunk_stages}]
+
+# The port's loads move to the end of the trunk.
+foreach iterm [loads_of $clock_net] {
+    $iterm disconnect
+}
+set net $clock_net
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+    set along [expr {$stage * $trunk_step - 10.0}]
+    if {$along <= $pin_y - $hub_y} {
+        set x $pin_x
+        set y [expr {$pin_y - $along}]
+    } else {
+        set x [expr {$pin_x + ($hub_x > $pin_x ? 1 : -1) * ($along - ($pin_y - $hub_y))}]
+        set y $hub_y
+    }
+    set net [add_buffer clk_trunk_$stage sg13g2_buf_16 $x $y $net]
+}
+set hub_net $net
+utl::info FLW 42 [format "clk trunk: %d buffers over %.0f um to the hub at (%.0f, %.0f)" \
+    $trunk_stages $trunk_length $hub_x $hub_y]
+
+# ============================================================================
+# Root gates and taps at the hub
+# ============================================================================
+# The root gates start at the hub in place of distribution buffers, and
+# the tree builder later moves each towards its leaf gates. Leaf gates at
+# the port and free-running registers get a tap each, below which the tree
+# builder works.
+foreach iterm $sinks(root) {
+    set gate [$iterm getInst]
+    $gate setLocation [dbu $hub_x] [dbu $hub_y]
+    $gate setPlacementStatus PLACED
+    $iterm connect $hub_net
+}
+# Free-running registers nearer a macro's clock pin than the hub get a tap
+# of their own, so that no leaf cluster mixes them with those at the hub.
+set taps [list clk_leaf_tap $sinks(leaf)]
+set macro_pins {}
+foreach macro [instances_of $sram] {
+    set box [[$macro findITerm A_CLK] getBBox]
+    lappend macro_pins [list [um [$box xMin]] [um [$box yMin]]]
+}
+set central {}
+set at_macros {}
+foreach iterm $sinks(free) {
+    lassign [[$iterm getInst] getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    set to_hub [expr {abs($x - $hub_x) + abs($y - $hub_y)}]
+    set to_macro [tcl::mathfunc::min {*}[lmap pin $macro_pins {
+        expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}
+    }]]
+    if {$to_macro < $to_hub} {
+        lappend at_macros $iterm
+    } else {
+        lappend central $iterm
+    }
+}
+lappend taps clk_free_tap $central clk_free_macro_tap $at_macros
+
+set tree_nets {}
+foreach {name members} $taps {
+    if {![llength $members]} continue
+    set tap_net($name) [add_buffer $name sg13g2_buf_16 $hub_x $hub_y $hub_net]
+    foreach iterm $members {
+        $iterm connect $tap_net($name)
+    }
+    lappend tree_nets [$tap_net($name) getName]
+}
+
+# ============================================================================
+# Leaf trees
+# ============================================================================
+# The tree builder works below the taps, below every clock gate and on
+# pclk. The cluster size holds the kit's fanout limit of 8. Names go as one
+# plain string, since the tree builder reads the list without Tcl's escapes.
+# The builder's own insertion delay for gates is left out, because this
+# stage balances the gated groups itself, and with it the latest group came
+# 0.18 ns later.
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+foreach gate [instances_of sg13g2_slgcp_1] {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net ne "NULL"} {
+        lappend tree_nets [$gated_net getName]
+    }
+}
+
+# The tree builder moves the driver of each net that it is given towards
+# that net's sinks, root gates and taps included. That is kept, because the
+# long wire from the hub is then driven by the trunk instead of a gate.
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+    -root_buf sg13g2_buf_8 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 250 \
+    -no_insertion_delay \
+    -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# The tree builder leaves short branches unbuffered, so a buffer can end up
+# driving more than the kit's fanout limit of 8. Such loads are split over
+# new buffers by position.
+proc split_fanout {net limit} {
+    set loads [loads_of $net]
+    if {[llength $loads] <= $limit} return
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set placed {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend placed [list $x $y $iterm]
+    }
+    set placed [lsort -integer -index 1 [lsort -integer -index 0 $placed]]
+    set parts [expr {([llength $placed] + $limit - 1) / $limit}]
+    set size  [expr {([llength $placed] + $parts - 1) / $parts}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lrange $placed [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+        set name "[$driver getName]_split_$part"
+        set output [add_buffer $name sg13g2_buf_8 [um $x] [um $y] $net]
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+}
+
+proc split_tree_fanout {} {
+    set split 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [llength [loads_of $output]] > 8} {
+            split_fanout $output 8
+            incr split
+        }
+    }
+    utl::info FLW 45 "$split tree buffers over fanout 8 split"
+}
+split_tree_fanout
+
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Group balance
+# ============================================================================
+# A group is a set of clock sinks that a delay at one point moves together:
+# the sinks below a leaf gate, the register subtrees of a root gate and the
+# free-running registers. Delay buffers go right after the gate or ahead of
+# the subtree, so that the gated ones stop with the clock.
+
+# Register clock pins and macro clock pins below a net, and whether a
+# clock gate is among them, through tree buffers.
+proc subtree {net} {
+    set pins {}
+    set gated 0
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins $iterm
+        } elseif {[is_clock_gate $inst]} {
+            set gated 1
+        } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lassign [subtree [$output getNet]] below below_gated
+            lappend pins {*}$below
+            set gated [expr {$gated || $below_gated}]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins $iterm
+        }
+    }
+    return [list $pins $gated]
+}
+
+# Below a net that also feeds gates: the highest tree buffers with
+# registers and no gate below, and registers clocked straight from such a
+# net, each with its input pin and the registers' clock pins.
+proc register_subtrees {net} {
+    set found {}
+    foreach load [loads_of $net] {
+        set output [[$load getInst] findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lassign [subtree [$output getNet]] pins gated
+            if {$gated} {
+                lappend found {*}[register_subtrees [$output getNet]]
+            } elseif {[llength $pins]} {
+                lappend found [list $load $pins]
+            }
+        } elseif {[[$load getMTerm] getName] eq "CLK" && ![is_clock_gate [$load getInst]]} {
+            lappend found [list $load [list $load]]
+        }
+    }
+    return $found
+}
+
+# The tree buffers below a net that drive registers, each with its input
+# pin and those registers' clock pins.
+proc leaf_buffers {net} {
+    set found {}
+    foreach load [loads_of $net] {
+        set output [[$load getInst] findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set registers {}
+        foreach iterm [loads_of [$output getNet]] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate [$iterm getInst]]} {
+                lappend registers $iterm
+            }
+        }
+        if {[llength $registers]} {
+            lappend found [list $load $registers]
+        }
+        lappend found {*}[leaf_buffers [$output getNet]]
+    }
+    return $found
+}
+
+# Late arrival of the rising edge, the slow corner's, in ns.
+proc arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Delay buffers between a point and what it drives. A point is a driver
+# (inst/pin) whose whole net is moved, or a load that is moved alone. Each
+# buffer is kept by its group's name, newest first, for removal.
+set delay_count 0
+proc add_delays {group point count} {
+    global delay_count delays_of
+    lassign $point kind iterm
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        incr delay_count
+        set net [$iterm getNet]
+        set name clk_delay_$delay_count
+        if {$kind eq "driver"} {
+            $iterm disconnect
+            set block [ord::get_db_block]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+            set input [odb::dbNet_create $block ${name}_in]
+            $input setSigType CLOCK
+            $iterm connect $input
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm X] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        } else {
+            $iterm disconnect
+            $iterm connect [add_buffer $name sg13g2_buf_2 [um $x] [um $y] $net]
+        }
+        dict lappend delays_of $group $name
+    }
+}
+
+# Takes out the newest delay buffers of a group, joining the nets around
+# each. The net that keeps the most pins stays.
+proc remove_delays {group count} {
+    global delays_of
+    set block [ord::get_db_block]
+    for {set index 0} {$index < $count} {incr index} {
+        set names [dict get $delays_of $group]
+        set buffer [$block findInst [lindex $names end]]
+        dict set delays_of $group [lrange $names 0 end-1]
+        set input  [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        if {[llength [$input getITerms]] == 1} {
+            set iterm [lindex [$input getITerms] 0]
+            $iterm disconnect
+            $iterm connect $output
+            odb::dbNet_destroy $input
+        } else {
+            foreach iterm [$output getITerms] {
+                $iterm disconnect
+                $iterm connect $input
+            }
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
+set groups {}
+foreach gate [instances_of sg13g2_slgcp_1] {
+    set output [$gate findITerm GCLK]
+    if {[clock_source $gate] ne "clk"} continue
+    lassign [subtree [$output getNet]] pins gated
+    if {!$gated} {
+        set lead 0.0
+        if {[llength $pins] && [[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+            set lead 0.3
+        }
+        lappend groups [list [$gate getName] [list driver $output] $pins $lead clk]
+        continue
+    }
+    foreach subtree [register_subtrees [$output getNet]] {
+        lassign $subtree load pins
+        lappend groups [list "[$gate getName] [[$load getInst] getName]" [list load $load] $pins 0.0 clk]
+    }
+}
+# The free-running registers are spread over the band, so each leaf
+# buffer of their trees is a group of its own.
+foreach name [array names tap_net clk_free_*] {
+    foreach leaf [leaf_buffers $tap_net($name)] {
+        lassign $leaf input pins
+        lappend groups [list "$name [[$input getInst] getName]" [list load $input] $pins 0.0 clk]
+    }
+}
+
+# The latest group before any delay sets the aim. Delayed groups aim 0.05 ns
+# below it, since a buffer step is 0.13 ns and the insertion delay limit
+# is harder than the skew limit. The macro clock pins are aimed 0.3 ns
+# early, because the read from A_CLK is the tightest path into the capture
+# registers. Each round legalizes and measures again, and adds
+# or takes out buffers at the step that the group itself showed. The first
+# round fills three quarters of each gap at a nominal step.
+#
+# The pclk registers are aimed at the macros' A_BIST_CLK arrival. The BIST
+# inputs are timed from the registers' mean arrival, and their hold at the
+# macro pins then needs no long delay chains.
+set pclk_net [[$block findBTerm pclk] getNet]
+foreach subtree [register_subtrees $pclk_net] {
+    lassign $subtree load pins
+    lappend groups [list "pclk [[$load getInst] getName]" [list load $load] $pins 0.0 pclk]
+}
+set bist_clock_pins [lmap macro [instances_of $sram] {$macro findITerm A_BIST_CLK}]
+
+set delays_of [dict create]
+set nominal_step 0.13
+report_wns > /dev/null
+set aim(clk) 0.0
+foreach group $groups {
+    lassign $group name point pins lead clock
+    if {$clock eq "clk"} {
+        set aim(clk) [expr {max($aim(clk), [mean [lmap pin $pins {arrival $pin}]] + $lead)}]
+    }
+}
+set aim(pclk) [mean [lmap pin $bist_clock_pins {arrival $pin}]]
+set aim_margin(clk)  0.05
+set aim_margin(pclk) 0.0
+foreach round {0.75 1.0 1.0 1.0} {
+    foreach group $groups {
+        lassign $group name point pins lead clock
+        set late [mean [lmap pin $pins {arrival $pin}]]
+        set count [expr {[dict exists $delays_of $name] ? [llength [dict get $delays_of $name]] : 0}]
+        if {[info exists start($name)] && $count} {
+            set step [expr {max(0.05, ($late - $start($name)) / $count)}]
+        } else {
+            set step $nominal_step
+            set start($name) $late
+        }
+        set change [expr {$round * ($aim($clock) - $aim_margin($clock) - $lead - $late) / $step}]
+        set change [expr {$round < 1.0 ? int(floor($change)) : int(round($change))}]
+        if {$change > 0} {
+            add_delays $name $point $change
+        } elseif {$change < 0 && $count} {
+            remove_delays $name [expr {min($count, -$change)}]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    report_wns > /dev/null
+}
+
+split_tree_fanout
+detailed_placement
+estimate_parasitics -placement
+report_wns > /dev/null
+
+# ============================================================================
+# Clock report, slow corner
+# ============================================================================
+set clock_report [open $design/5_cts_clock.rpt w]
+puts $clock_report [format "%-58s %5s %6s %8s %8s %8s" group sinks delays earliest mean latest]
+set all_arrivals {}
+foreach group $groups {
+    lassign $group name point pins lead clock
+    set values [lmap pin $pins {arrival $pin}]
+    if {$clock eq "clk"} {
+        lappend all_arrivals {*}$values
+    }
+    set count [expr {[dict exists $delays_of $name] ? [llength [dict get $delays_of $name]] : 0}]
+    puts $clock_report [format "%-58s %5d %6d %8.3f %8.3f %8.3f" $name [llength $values] $count \
+        [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+}
+set insertion [tcl::mathfunc::max {*}$all_arrivals]
+set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_arrivals]}]
+set delay_total 0
+dict for {name names} $delays_of {
+    incr delay_total [llength $names]
+}
+set summary [format "clk insertion delay %.3f ns, skew %.3f ns over %d sinks, %d delay buffers" \
+    $insertion $skew [llength $all_arrivals] $delay_total]
+puts $clock_report $summary
+puts $clock_report [format "pclk aim at A_BIST_CLK %.3f ns" $aim(pclk)]
+close $clock_report
+utl::info FLW 44 $summary
+
+# ============================================================================
+# Timing repair with the built tree
+# ============================================================================
+# Port budgets now count from the registers' mean clock arrival, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_constraints constraints/msr_func.sdc
+estimate_parasitics -placement
+
+# The tree builder moved gates towards their registers, which lengthens
+# their enable nets, so those are buffered again before timing repair. Hold
+# buffers crowd the macro pin edges and are legalized up to 500 um away, so
+# the design is buffered once more after they are placed.
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+set_case_analysis 0 [get_ports scan_en]
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# The scan inputs are held by case analysis in this mode. Their hold check,
+# which does not depend on the period, is taken here as in shift mode, with
+# their setup check cut for this session only.
+unset_case_analysis [get_ports {scan_in[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports {scan_in[*]}]
+detailed_placement
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -placement
+set reports $design/5_cts
+report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports.setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded -digits 3 > $reports.hold.rpt
+report_clock_skew > $reports.skew.rpt
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $design/5_cts.odb

@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# final.tcl : fill, final views and extracted timing
+# ----------------------------------------------------------------------------
+set both_corners 1
+source flow/load.tcl
+
+read_db $design/6_route.odb
+
+# ============================================================================
+# Fill
+# ============================================================================
+# Plain fill cells only. The decap cells break the kit's Metal1 spacing
+# rule (M1.b). Fill carries nothing but the rails, so it goes in after
+# routing.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# ============================================================================
+# Views
+# ============================================================================
+# The netlist leaves out fill, which has no logic.
+write_db      $design/6_final.odb
+write_def     $design/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $design/6_final.v
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+# A first look after the views are written, because extraction drops the
+# router's patches from the database. Sign-off extracts the layout itself.
+set ::clock_tree_built 1
+read_constraints constraints/msr_func.sdc
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $design/6_final.spef
+read_spef $design/6_final.spef
+
+set reports $design/6_final
+report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports.setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded -digits 3 > $reports.hold.rpt
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators

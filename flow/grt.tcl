@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# grt.tcl : global routing, antenna repair and routed timing
+# ----------------------------------------------------------------------------
+set both_corners 1
+source flow/load.tcl
+
+read_db $design/5_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/msr_func.sdc
+source $platform/setRC.tcl
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
+set_dont_touch [macro_read_nets]
+
+# ============================================================================
+# Layers
+# ============================================================================
+# Signals and clocks stay on Metal2 to Metal5. TopMetal1 carries the grid
+# and TopMetal2 belongs to the chip.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# The congestion map puts all overflow on the horizontal layers at the
+# mouth of the north pin channel, where the BIST buses fan out to all six
+# macros, while Metal4 and Metal5 stay under 15% used over the band.
+# Metal2 keeps a large reserve for pin access, Metal3 and Metal5 give up
+# most of theirs. With 0.65, 0.5 and 0.15 on Metal2, Metal3 and above,
+# global routing did not converge at the channel mouth (GRT-0116).
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.05
+
+# ============================================================================
+# Global route
+# ============================================================================
+global_route -congestion_iterations 50 \
+    -congestion_report_file $design/6_grt_congestion.rpt \
+    -verbose
+
+# ============================================================================
+# Antennas
+# ============================================================================
+# Diodes are placed on the global routes, and their nets are routed again.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement
+global_connect
+
+# ============================================================================
+# Timing on the global routes
+# ============================================================================
+# Repair runs here only when the routes lose what the tree stage met.
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+utl::info FLW 50 [format "global route: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $design/6_grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+set reports $design/6_grt
+report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports.setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded -digits 3 > $reports.hold.rpt
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $design/6_grt.odb

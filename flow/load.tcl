@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# load.tcl : kit views, build paths and common procedures
+# ----------------------------------------------------------------------------
+set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set design   $build/msr
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     RM_IHPSG13_1P_1024x64_c2_bm_bist
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set_thread_count $::env(THREADS)
+
+# ============================================================================
+# Views
+# ============================================================================
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/$sram.lef
+
+# Stages up to placement work at the slow corner alone. From the clock tree
+# on, a stage sets both_corners before sourcing this file, and hold is
+# repaired at the fast corner. The kit has no SRAM view at -40 C, so the
+# macro's fast corner is its -55 C view.
+if {[info exists both_corners] && $both_corners} {
+    define_corners slow fast
+    read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+} else {
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+}
+
+# ============================================================================
+# Procedures
+# ============================================================================
+# Reads an SDC and stops on any warning, so that a constraint that matches
+# nothing fails the stage instead of leaving a path untimed.
+proc read_constraints {file} {
+    tee -variable messages [list read_sdc $file]
+    if {[regexp -line {^\[WARNING STA-[0-9]+\].*$} $messages warning]} {
+        utl::error FLW 1 "$file: $warning"
+    }
+}
+
+# Instances of a master, by odb iteration.
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The nets from the macros' A_DOUT pins to their capture registers.
+proc macro_read_nets {} {
+    return [get_nets -of_objects [get_pins -filter "direction == output" u_*/u_macro/A_DOUT*]]
+}
+
+# The read-capture registers, the only loads of those nets.
+proc read_capture_registers {} {
+    return [get_cells -of_objects [get_pins -of_objects [macro_read_nets] -filter "direction == input"]]
+}
+
+# The clock hub in um: below the clk pin in the north channel, at the
+# middle of the band between the macro rows.
+proc clock_hub {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set north_bottom [$core yMax]
+    set south_top    [$core yMin]
+    foreach macro [instances_of $::sram] {
+        set box [$macro getBBox]
+        if {[$macro getOrient] eq "R0"} {
+            set north_bottom [expr {min($north_bottom, [$box yMin])}]
+        } else {
+            set south_top [expr {max($south_top, [$box yMax])}]
+        }
+    }
+    set pin [[$block findBTerm clk] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {($north_bottom + $south_top) / 2}]
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# The keep-out that holds the hub free for the clock cells, in um.
+set hub_keepout 30.0

@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# place.tcl : global and detailed placement, placed timing
+# ----------------------------------------------------------------------------
+source flow/load.tcl
+
+read_db $design/3_pdn.odb
+read_constraints constraints/msr_func.sdc
+source $platform/setRC.tcl
+
+# Repair buffers from sg13g2_buf_2 up. Fanout trees of sg13g2_buf_1 cost the
+# lane pre-add 0.65 ns and the BIST read 0.35 ns at placement.
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
+
+# Every endpoint must be timed before placement starts. The scan inputs of
+# the swapped flops float until the chains are stitched, and are left out.
+tee -quiet -variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+set untimed {}
+foreach line [split $unconstrained "\n"] {
+    if {![regexp {^  (\S+)$} $line -> name]} continue
+    set pin [get_pins $name]
+    if {[regexp {/(SCD|SCE)$} $name] && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
+    lappend untimed $name
+}
+if {[llength $untimed]} {
+    utl::error FLW 20 "[llength $untimed] unconstrained endpoints in mode func: [lrange $untimed 0 9]"
+}
+
+# ============================================================================
+# Read capture at the macro pin edge
+# ============================================================================
+# Each read-capture register is fixed in the first rows beside its A_DOUT
+# pin before the placer runs. Left to the placer they follow their fanout
+# into the band, and A_DOUT then drives several times its 0.06 pF limit.
+# Even bits take the nearest row and odd bits the next, because a register
+# is wider than the pin pitch.
+set block      [ord::get_db_block]
+set halo       [ord::microns_to_dbu $::env(MACRO_HALO)]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y     [[$block getCoreArea] yMin]
+
+proc row_at {block y} {
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            return $row
+        }
+    }
+    return NULL
+}
+
+foreach macro [instances_of $sram] {
+    set macro_box [$macro getBBox]
+    set north_row [expr {[$macro getOrient] eq "R0"}]
+    foreach iterm [$macro getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![regexp {^A_DOUT\[([0-9]+)\]$} $pin_name -> bit] || [$iterm getNet] eq "NULL"} continue
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $macro} continue
+            set master [$inst getMaster]
+            set step [expr {1 + $bit % 2}]
+            if {$north_row} {
+                set edge [expr {[$macro_box yMin] - $halo}]
+                set y [expr {$core_y + (($edge - $core_y) / $row_height - $step) * $row_height}]
+            } else {
+                set edge [expr {[$macro_box yMax] + $halo}]
+                set y [expr {$core_y + (($edge - $core_y + $row_height - 1) / $row_height + $step - 1) * $row_height}]
+            }
+            set row [row_at $block $y]
+            if {$row eq "NULL"} {
+                utl::error FLW 21 "no row at [ord::dbu_to_microns $y] um for [$inst getName]"
+            }
+            set left [expr {(($x - [$master getWidth] / 2) / $site_width) * $site_width}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $left $y
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
+# ============================================================================
+# Clock hub keep-out
+# ============================================================================
+# The clock tree stage puts the trunk's last buffer, the root gates, the
+# taps and their delay buffers at the hub, so the placer leaves it free.
+lassign [clock_hub] hub_x hub_y
+set half [ord::microns_to_dbu [expr {$hub_keepout / 2}]]
+odb::dbBlockage_create $block \
+    [expr {[ord::microns_to_dbu $hub_x] - $half}] [expr {[ord::microns_to_dbu $hub_y] - $half}] \
+    [expr {[ord::microns_to_dbu $hub_x] + $half}] [expr {[ord::microns_to_dbu $hub_y] + $half}]
+
+# ============================================================================
+# Global placement
+# ============================================================================
+set placer_options [list -density $::env(PLACE_DENSITY) -routability_driven -skip_io]
+if {$::env(GPL_TIMING_DRIVEN)} {
+    lappend placer_options -timing_driven
+}
+global_placement {*}$placer_options
+
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+    write_db $design/4_global.odb
+    exit
+}
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+# The A_DOUT nets feed only the capture register at the macro's pin edge and
+# are held as they are.
+set_dont_touch [macro_read_nets]
+
+# scan_en is held by case analysis, and repair passes over held nets, so it
+# is released while the design is repaired. It reaches every clock gate and
+# macro wrapper and needs its own buffer tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Placed timing, slow corner, mode func, ideal clocks
+# ============================================================================
+estimate_parasitics -placement
+set reports $design/4_place
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports.hold.rpt
+report_checks -path_delay max -from [read_capture_registers] -to [get_cells u_bist/bist_dout*] -format full_clock_expanded -digits 3 > $reports.bist_read.rpt
+report_checks -path_delay max -to [read_capture_registers] -group_path_count 6 -format full_clock_expanded -digits 3 > $reports.macro_read.rpt
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $design/4_place.odb

@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# msr.toml : sign-off configuration of level msr
+# ----------------------------------------------------------------------------
+include = "signoff/msr.limits.toml"
+design  = "design.json"
+
+# The full run takes hours on this size, so every tool gets three times its
+# time-out.
+patience = 3
+
+# build folder, given by make as -D build=$(BUILD)
+[vars]
+build = "build"
+
+[files]
+synth = "$build/msr/1_synth.v"
+odb   = "$build/msr/6_final.odb"
+gds   = "$build/msr/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/msr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/msr_shift.sdc"]
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
+
+# power
+[power]
+workload = "test=workload"
+
+# crossings between clk and pclk, and the asynchronous pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_req", "u_regfile.core_ack", "u_regfile.core_ready", "u_regfile.bist_ready", "u_bist.bist_go"]
+reason = "request, acknowledge, core ready and BIST handshake levels, each into a two-flop msr_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_en"]
+to = ["u_regfile.u_sync.stage1"]
+reason = "BIST mode pin into the register file's two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_addr", "u_apb.apb_wdata", "u_apb.apb_strb", "u_apb.apb_write"]
+reason = "request fields held stable by the APB slave while its request level is high, taken on clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.core_rdata", "u_regfile.core_slverr"]
+reason = "read data and error held stable by the register file while its acknowledge is high, taken on pclk after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_gain.bist_dout", "u_offset.bist_dout", "u_phase*.bist_dout"]
+to = ["u_bist.bist_dout"]
+reason = "BIST read: during BIST each capture register takes A_DOUT in every clk cycle, and bist_dout samples it two pclk edges after the request, by which time the data has been stable for at least one clk period plus the 9.71 ns bound of the SDC"
+
+[[crossing]]
+scheme = "other"
+from = ["bist_en"]
+to = ["u_bist.bist_dout", "u_bist.bist_go", "u_bist.enable_count", "u_bist.u_bist_gate.u_cell.GATE"]
+reason = "bist_en is a pclk input of the interface with an 18 ns budget; msr_bist counts seven pclk edges with it high before the first access and clears its outputs while it is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.rst_out_n"]
+reason = "core reset pin, asserted asynchronously into its msr_reset_sync and released on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.rst_out_n"]
+reason = "APB reset pin, asserted asynchronously into its msr_reset_sync and released on pclk"
+
+# final netlist structure
+[[allow]]
+what = "unread_input"
+names = ["pprot"]
+reason = "APB4 protection is not used by this block"
