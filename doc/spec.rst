@@ -802,6 +802,26 @@ bound corresponds to 0.593 mm2 of cells, against the estimate of about
 the outline still follows the formula and the pin pitch is narrowed
 (section 10.3), which holds down to a width of 2,471.2 um.
 
+At RTL freeze the synthesized netlist of the RTL of commit 5f3463d (``make synth``,
+Yosys statistics of ``build/msr/1_synth_stat.txt``) holds 34,945 cells with
+the six macros, 2,204,148 um2 in all. The outline follows from it as below.
+
+.. code-block:: text
+
+   A_core = 2,204,148 / 0.53               = 4,158,770 um2
+   W      = sqrt(1.6 x 4,158,770)          = 2,579.54 um -> 2,580.00 um (5,375 sites)
+   H      = 2,579.54 / 1.6                 = 1,612.21 um -> 1,614.06 um (427 rows)
+   core   = 2,580.00 x 1,614.06 um         = 4,164,275 um2, 52.9% start
+   die    = (2,580.00 + 2 x 10.08) x (1,614.06 + 2 x 11.34)
+          = 2,600.16 x 1,636.74 um         = 4,255,786 um2
+
+The core is wider than the 2,563.4 um that the north row needs, so the pins
+keep the two-track pitch. The channel is 2,580.00 - 3 x 784.48 - 40 =
+186.56 um wide and gives 194 slots on each of Metal2 and Metal4, 388 in all
+for the 323 north pins. The flow's settings (``flow/config.mk``) carry this
+outline. The runs before freeze used a core of 2,563.68 x 1,602.72 um, a
+53.6% start on the same netlist.
+
 10.2 Macro placement
 --------------------
 

@@ -51,9 +51,10 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The outline is fixed at RTL freeze. Width and height of the core in um.
-export CORE_WIDTH    = 2563.68
-export CORE_HEIGHT   = 1602.72
+# The outline set at RTL freeze from a 53% start, as the specification's
+# section 10.1 derives it. Width and height of the core in um.
+export CORE_WIDTH    = 2580.00
+export CORE_HEIGHT   = 1614.06
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 

@@ -20,14 +20,15 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # The congestion map puts all overflow on the horizontal layers at the
 # mouth of the north pin channel, where the BIST buses fan out to all six
-# macros, while Metal4 and Metal5 stay under 15% used over the band.
-# Metal2 keeps a large reserve for pin access, Metal3 and Metal5 give up
-# most of theirs. With 0.65, 0.5 and 0.15 on Metal2, Metal3 and above,
+# macros, while Metal4 and Metal5 stay under 20% used over the band.
+# Metal2 keeps a reserve for pin access, Metal3 and Metal5 give up most or
+# all of theirs. With 0.65, 0.5 and 0.15 on Metal2, Metal3 and above, and
+# later with 0.5, 0.25, 0.1 and 0.05 once the tree and hold buffers were in,
 # global routing did not converge at the channel mouth (GRT-0116).
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.00
 
 # ============================================================================
 # Global route

@@ -52,10 +52,25 @@ Metal2, Metal3, Metal4, Metal5         Iterations   Overflow           Runtime
 0.45, 0.20, 0.10, 0.00                 30           0                  48 s
 =====================================  ===========  =================  ===========
 
-The stage uses 0.50, 0.25, 0.10 and 0.05, the highest reserve that reached
-zero overflow. In the full run that followed, global routing ended with no
-overflow, and detailed routing reached no violation after 39 minutes on 8
-threads.
+The stage first used 0.50, 0.25, 0.10 and 0.05, the highest reserve that
+reached zero overflow. In run 005 global routing ended with no overflow, and
+detailed routing reached no violation after 39 minutes on 8 threads.
+
+The next build put about 1,400 delay buffers into the clock tree and one
+more repair pass after hold repair, and the wire length grew from 4.93 to
+5.68 m. With the same reserve global routing again stopped at the channel
+mouth, with 636 gcells of overflow. On that database the settings below were
+tried.
+
+=====================================  ===========  =================  ===========
+Metal2, Metal3, Metal4, Metal5         Iterations   Overflow           Runtime
+=====================================  ===========  =================  ===========
+0.50, 0.25, 0.10, 0.05                 50           636, GRT-0116
+0.45, 0.20, 0.10, 0.00                 30           52                 267 s
+0.40, 0.15, 0.05, 0.00                 30           0                  81 s
+=====================================  ===========  =================  ===========
+
+The stage now uses 0.40, 0.15, 0.05 and 0.00.
 
 3 Open points
 =============

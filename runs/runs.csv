@@ -1,3 +1,6 @@
 run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 001_placement,01e848b with msr_updater.v edited,detailed placement,-1.462,-34.605,-0.599,0.0991,not routed,2584210
 002_lanes_one,5f3463d,detailed placement,1.425,0.000,-0.625,not routed,not routed,2447057
+003_clock_tree,89e2481 with working-copy flow,clock tree,met,0.000,0.082,not routed,not routed,2625875
+004_global_route,89e2481 with working-copy flow,global route,met,0.000,0.032,0 (was 1160 and GRT-0116),not routed,2607902
+005_first_route,89e2481 with working-copy flow,GDS and sign-off,1.194,0.000,0.019,0,0,2607902

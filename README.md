@@ -8,7 +8,7 @@ it with a 5x5 Wiener kernel. The block is one flat level, `msr`, on IHP
 SG13G2 at 103 MHz, with six 1024x64 SRAM macros, one deconvolution lane
 (`LANES` = 1) and an APB4 register file.
 
-![Placed layout, run 002](runs/002_lanes_one.png)
+![Routed layout, run 005](runs/005_first_route.png)
 
 The macros sit in two rows of three, gain map and phase banks 0 and 1 to the
 north, offset map and phase banks 2 and 3 to the south, with their pins
@@ -18,29 +18,52 @@ enter through the pin channel in the north row.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit
-5f3463d (testbench) and run 002 (placement); each row names its source.
+The design is **not signed off**. RTL freeze is declared at the RTL of commit
+5f3463d: the outline follows from it (a core of 2,580.00 x 1,614.06 um at a
+53% start, a die of 2,600.16 x 1,636.74 um = 4,255,786 um2, 323 north pins in
+388 slots of a 186.56 um channel; the specification, section 10.1). After
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
+
+The layout figures come from run 005 (`runs/005_first_route.rst`), the first
+run to GDS, made on the RTL of 5f3463d with the pre-freeze core of
+2,563.68 x 1,602.72 um; the sign-off run on it had not finished its extra DRC
+rules, equivalence, structure and crossings checks when this was recorded.
+The testbench figures come from commit b0ba364.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 9.71 ns | WNS +1.425 ns placed, ideal clocks | run 002 |
-| Last beat after subframe 3's last pixel, one lane | 12,800 cycles | 12,440 cycles | `+test=workload`, 5f3463d |
-| Planned size | 31,000 placed cells | 38,141 placed cells | run 002 |
-| Utilization at placement | 53% start | 60% | run 002 |
-| Core clock insertion delay | 2.7 ns | not yet measured (no clock tree) | |
-| Core clock skew | 0.6 ns | not yet measured | |
-| Core flops behind clock gates | 90% | not yet measured on the final netlist | |
-| Idle power against full load | 15% | not yet measured | |
-| Half-rate power against full load | 82% | not yet measured | |
-| Static IR drop per rail | 3% | not yet measured | |
+| Core clock, slow corner, 5% OCV | 9.71 ns | setup met in every mode and corner | run 005 sign-off `slack` |
+| Hold, fast corner | 0 ns | func met; shift -0.027 ns on 2 scan-input endpoints | run 005 sign-off `slack` |
+| Core clock insertion delay, slow corner | 2.7 ns | 3.100 ns (miss) | `scripts/clock_tree.tcl` on run 005 |
+| Core clock skew, slow corner | 0.6 ns | 0.745 ns (miss) | `scripts/clock_tree.tcl` on run 005 |
+| Core flops behind clock gates | 90% | 98.4% (105 free-running of 6,745) | `scripts/gating_share.py` on run 005 |
+| Idle standard-cell power against full load | 15% | 8.3% (1.462 against 17.598 mW) | `scripts/power.py` on run 005 |
+| Half-rate power against full load, over a frame | 82% | 80.2% (14.115 mW) | `scripts/power.py` on run 005 |
+| Last beat after subframe 3's last pixel, one lane | 12,800 cycles | 12,440 cycles | `+test=workload`, b0ba364 |
+| Static IR drop per rail | 3% | 0.05% (grid fed over all TopMetal1 pin shapes) | run 005 sign-off `ir` |
+| Planned size | 31,000 placed cells | 47,936 cells after repair, 38,141 placed before the tree | runs 005, 002 |
+| DRC, LVS | no marker | main rules 0 markers, LVS pass | run 005 sign-off |
 
-Closed: the specification, reference model and testbench (twelve runs, all
-passing; coverage and mutants pass); the RTL at full size; the floorplan,
-power grid and placement with their CI checks.
+Closed: the specification, the reference model and the testbench (twelve
+runs, all passing; coverage and mutants pass); the RTL at full size and its
+freeze; the floorplan, power grid, placement, scan stitching (eight chains),
+clock tree, routing and GDS; the project's own scripts, of which all but the
+clock tree pass on run 005.
 
-Open: scan stitching, clock tree, routing, GDS and the full sign-off run
-(`make signoff`); the project's own scripts on the final layout; RTL freeze.
-Each open sign-off item stands in `signoff/pending` with its figure.
+Open, each in `signoff/pending` with its figure: the clock tree's insertion
+delay and skew; slew at 33 macro input pins and at 8 clock pins (typical
+corner); the scan inputs' missing port buffers and their shift-mode hold.
+The fixes for all but the clock tree are in the flow and wait for the next
+full run, which will also be the first at the frozen outline.
+
+Known weaknesses: three mutants survive that no port-level test can show
+(the core reset term of the front-end root gate's enable, which the units'
+own wake terms already cover; the pclk copy of the BIST ready, which always
+arrives before the eighth pclk edge; A_REN high on offset map writes, which
+only makes them write-through). A core reset during BIST is a restriction on
+use, not handled by the design. The EARLY_FRAME limit leaves 106 cycles
+between the 8,704-cycle settle gap and a frame that would be refused.
 
 ## Running
 
