@@ -75,6 +75,9 @@ The stage now uses 0.40, 0.15, 0.05 and 0.00.
 3 Open points
 =============
 
-The congestion is a property of the floorplan, where every north pin and
+With the lower reserve the detailed router starts from more violations
+(35,885 after its first pass against 20,849 in run 005, and 16,254 after the
+third against 5,631), and that run had not finished when this record was
+written. The congestion is a property of the floorplan, where every north pin and
 the BIST buses to six macros pass one channel mouth. No placement density
 limit was tried there.

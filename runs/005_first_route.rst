@@ -51,7 +51,10 @@ GDS                    12 s
 2 Sign-off
 ==========
 
-Sign-off ended in FAIL. Every check passed except the three below.
+Three checks of sign-off failed, given below. Lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, antenna, power, ir, lvs, corners,
+parasitics, constrained, exceptions and sdc passed.
 
 .. code-block:: text
 
@@ -88,5 +91,8 @@ wires.
 
 The insertion delay of this run, 3.019 ns at placement, misses the limit of
 2.7 ns. The project's own scripts (``make own-checks``) were not run on this
-database. The DRC check of sign-off was still running when this record was
-written, and its result is given in run 006.
+database. The DRC check of sign-off (the kit's main and extra rules, in tiles) had
+found no marker in the parts that had finished, but two of its tiles were
+still running after 70 minutes when this record was written, so the run has
+no verdict yet. The project, goals, faults and record checks had not been
+reached either.

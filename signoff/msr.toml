@@ -73,7 +73,7 @@ reason = "BIST read: during BIST each capture register takes A_DOUT in every clk
 scheme = "other"
 from = ["bist_en"]
 to = ["u_bist.bist_dout", "u_bist.bist_go", "u_bist.enable_count", "u_bist.u_bist_gate.u_cell.GATE"]
-reason = "bist_en is a pclk input of the interface with an 18 ns budget; msr_bist counts seven pclk edges with it high before the first access and clears its outputs while it is low"
+reason = "bist_en is a pclk input of the interface with an 18 ns budget, and msr_bist counts seven pclk edges with it high before the first access and clears its outputs while it is low"
 
 [[crossing]]
 scheme = "reset"

@@ -27,8 +27,8 @@ test.
 
 The layout figures come from run 005 (`runs/005_first_route.rst`), the first
 run to GDS, made on the RTL of 5f3463d with the pre-freeze core of
-2,563.68 x 1,602.72 um; the sign-off run on it had not finished its extra DRC
-rules, equivalence, structure and crossings checks when this was recorded.
+2,563.68 x 1,602.72 um; the sign-off run on it had not finished the kit's extra
+DRC rules when this was recorded, and so gave no verdict.
 The testbench figures come from commit b0ba364.
 
 | Target (specification) | Limit | Measured | Source |
@@ -43,7 +43,8 @@ The testbench figures come from commit b0ba364.
 | Last beat after subframe 3's last pixel, one lane | 12,800 cycles | 12,440 cycles | `+test=workload`, b0ba364 |
 | Static IR drop per rail | 3% | 0.05% (grid fed over all TopMetal1 pin shapes) | run 005 sign-off `ir` |
 | Planned size | 31,000 placed cells | 47,936 cells after repair, 38,141 placed before the tree | runs 005, 002 |
-| DRC, LVS | no marker | main rules 0 markers, LVS pass | run 005 sign-off |
+| DRC, LVS | no marker | main rules 0 markers (extra rules unfinished), LVS pass | run 005 sign-off |
+| Equivalence, structure, crossings | pass | pass (8 crossings listed, 2 of them taken on their reason) | run 005 sign-off |
 
 Closed: the specification, the reference model and the testbench (twelve
 runs, all passing; coverage and mutants pass); the RTL at full size and its
