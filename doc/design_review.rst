@@ -75,7 +75,7 @@ run 001 of the run records, made at ``LANES`` = 2 with ideal clocks.
        354 slots) and a minimum core width of 2,563.4 um, redone at RTL
        freeze (section 10.3).
      - floorplan check of pin sides and layers, placement run
-     - placed in run 001, floorplan check to be run
+     - floorplan check passing in CI; 323 pins in 388 slots at the frozen outline
    * - DR-6
      - Pre-add, 18 x 10 multiply and final add come to about 8.2 ns against
        8.6 ns available before 0.4 ns of OCV, so the lane binds the clock.
@@ -83,7 +83,7 @@ run 001 of the run records, made at ``LANES`` = 2 with ideal clocks.
      - The pre-add has its own register stage, and the multiplier uses Booth
        recoding, about 7.4 ns (section 11.2).
      - placement run, slow corner within 5% of the period
-     - met in run 001, ``clk`` WNS +0.42 ns. ``LANES`` = 1 to be run
+     - met in run 002 at ``LANES`` = 1, ``clk`` WNS +1.425 ns
    * - DR-7
      - 620 free-running flops and the tree down to every leaf gate cost about
        2 mW in idle, 27 to 42% of full load, which also makes half rate miss
@@ -95,7 +95,7 @@ run 001 of the run records, made at ``LANES`` = 2 with ideal clocks.
      - power script at idle, half and full load from ``+test=idle``,
        ``+test=half`` and ``+test=workload``. Clock tree script for the extra
        gate level
-     - planned, power script being written
+     - passing on run 005: idle 8.3% and half rate 80.2% of full load. Clock tree script misses (3.100 ns)
    * - DR-8
      - Holding an APB offset write off while any read-modify-write is in
        flight starves it for a whole subframe (40 us) at full rate and
@@ -114,7 +114,7 @@ run 001 of the run records, made at ``LANES`` = 2 with ideal clocks.
        high, and the BIST clock gate has no test enable (sections 6.4
        and 8.1).
      - scan shift simulation with an assertion on every macro's enables
-     - planned, simulation being written
+     - passing on run 005, all eight chains, enables low in every sample
    * - DR-10
      - The Liberty has no arc from A_BIST_CLK to A_DOUT, so the 18 ns budget
        on ``bist_dout`` is never measured.
@@ -124,7 +124,7 @@ run 001 of the run records, made at ``LANES`` = 2 with ideal clocks.
        edges and a bound from the capture registers with its reason
        (sections 5.4 and 6.6).
      - ``+test=bist`` reads at that latency, constraints and placement run
-     - bist run passing, placement with this bound to be run
+     - bist run passing, bound met in run 002 (+7.2 ns)
    * - DR-11
      - Every flop's RESET_B is tied high, which adds 800 to 6,200 cells that
        the estimate left out.
@@ -138,7 +138,7 @@ run 001 of the run records, made at ``LANES`` = 2 with ideal clocks.
      - minor
      - The budget adds it (section 11.1).
      - placement run, timing report of the capture paths
-     - capture paths start at A_CLK in run 001. Clock tree to be run
+     - capture paths start at A_CLK in run 002; macro pins early in the tree of run 005
 
 The review also checked and found sound the number formats, rounding and
 saturation, the interleave and bank addressing, edge replication, the port
@@ -173,7 +173,7 @@ run. The cases found are listed below with the fix as built.
        A_DOUT, so the capture paths start at A_CLK and include the macro
        delay (sections 5.4 and 6.6).
      - constraints, ``+test=bist``, placement run timing report
-     - fixed differently, bist run passing, placement to be run
+     - fixed differently, bist run passing, bound met in run 002
    * - 2
      - A frame cut short in subframe 3 (readout restarting after row 30 at
        half rate) leaves the lanes waiting, then mixes 30 row pairs of the
