@@ -36,12 +36,9 @@ take out buffers at the step that each group showed. The ``pclk`` registers
 are aimed at the macros' A_BIST_CLK arrival (2.10 ns), which took hold repair
 at the BIST inputs from -1.87 ns to -0.75 ns before repair.
 
-The map below shows the current tree at placement. Each clock sink is
-coloured by its arrival: blue and teal up to 2.55 ns, green to 2.62 ns,
-orange to 2.68 ns and red above. Black squares are clock gates, grey ones
-tree and delay buffers, and magenta ones the trunk and taps.
-
-.. image:: 003_clock_tree.png
+An arrival map of the tree was drawn during these runs by a script that
+was not kept in the repository, so the picture is not committed with this
+record. The routed layout picture is in run 005.
 
 2 Steps
 =======
