@@ -44,7 +44,7 @@ RTL_FILES   = $(VERILOG_FILES)
 SDC_FILES   = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_COMMON = flow/config.mk flow/load.tcl
 
-.PHONY: synth floorplan pdn place scan cts grt route final gds signoff own-checks ci-flow check-floorplan ci clean
+.PHONY: synth floorplan pdn place scan cts grt route final gds views signoff own-checks ci-flow check-floorplan ci clean
 
 # ============================================================================
 # Synthesis (ORFS)
@@ -114,6 +114,20 @@ gds: final
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(DESIGN)/6_gds.log)
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+# Abstract, netlist, constraints of both modes, and SPEF and Liberty at each
+# corner. Every view set is written in an OpenROAD session of its own.
+VIEWS = $(DESIGN)/views
+
+views: gds
+	$(call run_stage,$(VIEWS)/msr.lef,$(DESIGN)/6_final.odb $(SDC_FILES) flow/views.tcl,\
+	  mkdir -p $(VIEWS) && \
+	  for view in layout shift slow typ fast; do \
+	    VIEW=$$view $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$$view.log || exit 1; \
+	  done)
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 # The full build from a clean checkout to GDS, every check of the signoff
@@ -123,7 +137,7 @@ OWN_CHECKS  ?= scripts/scan_shift.py scripts/four_state.py scripts/clock_tree.tc
                scripts/gating_share.py scripts/power.py scripts/clock_slew.tcl \
                scripts/topmetal2.py scripts/utilization.tcl
 
-signoff: gds
+signoff: views
 	signoff run signoff/msr.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT); \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

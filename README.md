@@ -81,7 +81,8 @@ database and the floorplan check. Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis (ORFS), floorplan, power grid, placement |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/msr.toml` and the project's own scripts |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/msr.toml` and the project's own scripts |
+| `make views` | the hand-off views in `build/msr/views/`: LEF abstract, final netlist, both modes' SDC, and SPEF and Liberty at the slow, typical and fast corners |
 | `make own-checks` | the project's own scripts on the final layout |
 | `python3 model/gen_cases.py` | regenerates the testbench vectors in `tests/cases/` |
 
