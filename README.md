@@ -49,14 +49,20 @@ The testbench figures come from commit b0ba364.
 Closed: the specification, the reference model and the testbench (twelve
 runs, all passing; coverage and mutants pass); the RTL at full size and its
 freeze; the floorplan, power grid, placement, scan stitching (eight chains),
-clock tree, routing and GDS; the project's own scripts, of which all but the
-clock tree pass on run 005.
+clock tree, routing, GDS and the hand-off views (`make views`); the
+project's own scripts, of which all but the clock tree pass on run 005.
 
 Open, each in `signoff/pending` with its figure: the clock tree's insertion
 delay and skew; slew at 33 macro input pins and at 8 clock pins (typical
 corner); the scan inputs' missing port buffers and their shift-mode hold.
 The fixes for all but the clock tree are in the flow and wait for the next
-full run, which will also be the first at the frozen outline.
+full run, which will also be the first at the frozen outline. That run
+needs global-route reserves of 0.40, 0.15, 0.05 and 0 on Metal2 to Metal5,
+because the mouth of the north pin channel carries every north pin and the
+BIST buses to all six macros; its detailed routing converged slowly at those
+settings and had not finished. The power grid has Metal5 stripes over every
+macro and TopMetal1 straps over the core, but no Metal5 straps over the
+band, where pdngen stopped with PDN-0179.
 
 Known weaknesses: three mutants survive that no port-level test can show
 (the core reset term of the front-end root gate's enable, which the units'
