@@ -73,6 +73,85 @@ proc add_buffer {name master_name x y input_net} {
 }
 
 # ============================================================================
+# Leaf gates split by position
+# ============================================================================
+# A leaf gate with more than 64 registers needs three buffer levels below
+# it at the kit's fanout limit of 8, and those gates set the latest
+# arrival: run 006 reached 2.741 ns at this stage with the 500-register
+# window gate and the 135-register kernel gate last. Each such gate is
+# copied, with the same clock, enable and test enable, until no copy has
+# more than 64 registers, and each copy takes the registers of one part of
+# the gate's area, split in halves along the longer side. A copy is the
+# same cell on the same inputs, so every register keeps its gated clock.
+set leaf_limit 64
+
+# Register clock pins of a gate, or nothing when it also feeds a gate or a
+# macro.
+proc leaf_registers {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return {} }
+    set pins {}
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[is_clock_gate $inst] || [[$inst getMaster] isBlock]} { return {} }
+        lassign [$inst getLocation] x y
+        lappend pins [list $x $y $iterm]
+    }
+    return $pins
+}
+
+# Splits placed pins into parts of nearly equal size, halving along the
+# longer side of their box.
+proc split_parts {pins parts} {
+    if {$parts <= 1} { return [list $pins] }
+    set xs [lmap pin $pins {lindex $pin 0}]
+    set ys [lmap pin $pins {lindex $pin 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $index $pins]
+    set first_parts [expr {$parts / 2}]
+    set cut [expr {int(round([llength $sorted] * double($first_parts) / $parts))}]
+    return [concat [split_parts [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+                   [split_parts [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+set clones 0
+foreach gate [instances_of sg13g2_slgcp_1] {
+    if {[clock_source $gate] ne "clk"} continue
+    set pins [leaf_registers $gate]
+    if {[llength $pins] <= $leaf_limit} continue
+    set parts [expr {([llength $pins] + $leaf_limit - 1) / $leaf_limit}]
+    set index 0
+    foreach part [split_parts $pins $parts] {
+        set x [expr {[tcl::mathop::+ {*}[lmap pin $part {lindex $pin 0}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap pin $part {lindex $pin 1}]] / [llength $part]}]
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set name "[$gate getName]_part$index"
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach input {CLK GATE SCE} {
+                [$copy findITerm $input] connect [[$gate findITerm $input] getNet]
+            }
+            set net [odb::dbNet_create $block ${name}_gclk]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach pin $part {
+                set iterm [lindex $pin 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clones
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+utl::info FLW 46 "$clones leaf gate copies for at most $leaf_limit registers a gate"
+
+# ============================================================================
 # Sinks of the core clock at the port
 # ============================================================================
 # Root gates feed other gates, leaf gates feed registers or a macro's A_CLK,
@@ -495,13 +574,17 @@ foreach name [array names tap_net clk_free_*] {
     }
 }
 
-# The latest group before any delay sets the aim. Delayed groups aim 0.05 ns
-# below it, since a buffer step is 0.13 ns and the insertion delay limit
-# is harder than the skew limit. The macro clock pins are aimed 0.3 ns
+# The latest sink of any group before delays sets the aim, since the
+# insertion delay limit is on the latest sink. A clk group is judged by its
+# latest sink, and its delays stop below the aim: a buffer that would take
+# the group past the aim is not added, and one that did is taken out. The
+# buffer step varies from 0.11 ns to over 0.25 ns where a delay drives a
+# whole tree, and rounding to the nearest step let such groups end up to
+# 0.12 ns past the aim (run 006). The macro clock pins are aimed 0.3 ns
 # early, because the read from A_CLK is the tightest path into the capture
-# registers. Each round legalizes and measures again, and adds
-# or takes out buffers at the step that the group itself showed. The first
-# round fills three quarters of each gap at a nominal step.
+# registers. Each round legalizes and measures again, and adds or takes out
+# buffers at the step that the group itself showed. The first round fills
+# three quarters of each gap at a nominal step.
 #
 # The pclk registers are aimed at the macros' A_BIST_CLK arrival. The BIST
 # inputs are timed from the registers' mean arrival, and their hold at the
@@ -520,16 +603,21 @@ set aim(clk) 0.0
 foreach group $groups {
     lassign $group name point pins lead clock
     if {$clock eq "clk"} {
-        set aim(clk) [expr {max($aim(clk), [mean [lmap pin $pins {arrival $pin}]] + $lead)}]
+        set aim(clk) [expr {max($aim(clk), [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]] + $lead)}]
     }
 }
 set aim(pclk) [mean [lmap pin $bist_clock_pins {arrival $pin}]]
-set aim_margin(clk)  0.05
+set aim_margin(clk)  0.02
 set aim_margin(pclk) 0.0
 foreach round {0.75 1.0 1.0 1.0} {
     foreach group $groups {
         lassign $group name point pins lead clock
-        set late [mean [lmap pin $pins {arrival $pin}]]
+        set arrivals [lmap pin $pins {arrival $pin}]
+        if {$clock eq "clk"} {
+            set late [tcl::mathfunc::max {*}$arrivals]
+        } else {
+            set late [mean $arrivals]
+        }
         set count [expr {[dict exists $delays_of $name] ? [llength [dict get $delays_of $name]] : 0}]
         if {[info exists start($name)] && $count} {
             set step [expr {max(0.05, ($late - $start($name)) / $count)}]
@@ -537,8 +625,13 @@ foreach round {0.75 1.0 1.0 1.0} {
             set step $nominal_step
             set start($name) $late
         }
-        set change [expr {$round * ($aim($clock) - $aim_margin($clock) - $lead - $late) / $step}]
-        set change [expr {$round < 1.0 ? int(floor($change)) : int(round($change))}]
+        set gap [expr {($aim($clock) - $aim_margin($clock) - $lead - $late) / $step}]
+        if {$clock eq "clk"} {
+            # Whole steps only: below the aim, never past it.
+            set change [expr {int(floor($round * $gap))}]
+        } else {
+            set change [expr {$round < 1.0 ? int(floor($round * $gap)) : int(round($gap))}]
+        }
         if {$change > 0} {
             add_delays $name $point $change
         } elseif {$change < 0 && $count} {
