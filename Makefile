@@ -17,8 +17,9 @@ export RTL_DIR
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# Command-line settings other than the build folder and threads change results.
-STAGE_SETTINGS = $(filter-out BUILD=% THREADS=%,$(MAKEOVERRIDES))
+# Command-line settings other than the build folder, threads and sign-off
+# output settings change results.
+STAGE_SETTINGS = $(filter-out BUILD=% THREADS=% SIGNOFF_OUT=% SIGNOFF_FLAGS=%,$(MAKEOVERRIDES))
 
 # ============================================================================
 # Content-hashed stages
@@ -133,12 +134,14 @@ views: gds
 # The full build from a clean checkout to GDS, every check of the signoff
 # command in both modes and corners, then the project's own scripts.
 SIGNOFF_OUT ?= $(BUILD)/signoff/msr
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS  ?= scripts/scan_shift.py scripts/four_state.py scripts/clock_tree.tcl \
                scripts/gating_share.py scripts/power.py scripts/clock_slew.tcl \
                scripts/topmetal2.py scripts/utilization.tcl
 
 signoff: views
-	signoff run signoff/msr.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT); \
+	signoff run signoff/msr.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks:

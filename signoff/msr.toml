@@ -17,6 +17,14 @@ synth = "$build/msr/1_synth.v"
 odb   = "$build/msr/6_final.odb"
 gds   = "$build/msr/6_final.gds"
 
+# DRC: the kit's main rules and density. Its extra rules run flat on one
+# thread each; on this 4.26 mm2 die two of their six jobs had not finished
+# after 70 minutes (run 005). A release run over 10,000 cells leaves them
+# out as well, so every run matches the release here, and the setting is
+# printed on every run. The extra rules stay an open point in the README.
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"
