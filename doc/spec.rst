@@ -497,6 +497,18 @@ Leaf tree                        0.65 to 0.95 ns
 Total                            1.85 to 2.55 ns
 ===============================  =============
 
+In layout each gate stage costs more than this budget: the kit's only clock
+gate with a test enable, ``sg13g2_slgcp_1``, has a single drive strength and
+takes about 0.5 ns, and the root gates' trees to the leaf gates take about
+0.65 ns (run 006, at the clock tree stage). A leaf gate with more than 64
+registers would need three buffer levels below it, and those gates came
+last. The clock tree stage therefore copies every such leaf gate: each copy
+is the same cell on the same clock, enable and test enable, and takes the
+registers of one part of the gate's area, halved along the longer side until
+no copy has more than 64 (51 copies). Every register keeps the gated clock of
+its own enable. Delay buffers then balance the groups up to the latest
+group's latest register, never past it.
+
 The macros' ``A_CLK`` pins are scheduled about 0.3 ns before the capture
 registers, within the skew limit, because the memory read path is the
 tightest (section 11.1). The port registers are kept near the tree's mean
@@ -875,6 +887,17 @@ outline comes out narrower, the pin pitch is narrowed to one track, which
 needs 162 slots on each layer in 77.8 um. The channel carries the pins' wires
 on the same layers down to the band past the macros, which block Metal1 to
 Metal4. The west and east pins go on Metal3 within the band.
+
+At the mouth of the channel every north pin's wire turns towards the APB
+logic or the macro pin edges, and the BIST buses turn towards all six
+macros. Global routing at reserves of 0.5, 0.25, 0.1 and 0.05 on Metal2 to
+Metal5 overflowed there and nowhere else (x 700 to 1,050 um, y 1,150 to
+1,300 um, on the clock tree database of run 006). The floorplan therefore
+puts a soft placement blockage over the band under the mouth: 150 um deep,
+from 100 um west of the channel to 100 um east of it. The global placer
+keeps cells out of it; the read-capture registers at the macro pin edges and
+legalized repair cells may still stand there. The channel itself keeps to
+30% cells.
 
 10.4 Power grid
 ---------------

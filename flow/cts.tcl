@@ -689,7 +689,11 @@ estimate_parasitics -placement
 # The tree builder moved gates towards their registers, which lengthens
 # their enable nets, so those are buffered again before timing repair. Hold
 # buffers crowd the macro pin edges and are legalized up to 500 um away, so
-# the design is buffered once more after they are placed.
+# the design is buffered once more after they are placed. The last repair
+# keeps a 20% slew and capacitance margin, because the routes are longer
+# than this estimate at the macro pin edges: run 006 had 19 macro input
+# pins over their limit after global routing without it, the worst
+# u_phase0/u_macro/A_DIN[0] at 1.39 ns against 0.38 ns at the fast corner.
 unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports scan_en]
@@ -705,7 +709,7 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 detailed_placement
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -77,6 +77,21 @@ set channel_east [expr {$middle_x - $halo}]
 create_blockage -region [list $channel_west [expr {$north_y - $halo}] $channel_east [expr {$margin_y + $core_height}]] \
     -max_density 30
 
+# Below the channel, the band takes every north pin's wire as it turns
+# towards the APB logic and the macro pin edges, and the BIST buses on their
+# way to all six macros. At reserves of 0.5, 0.25, 0.1 and 0.05 on Metal2 to
+# Metal5, global routing overflowed there and only there (971 gcell edges
+# between x 700 and 1050 um and y 1150 and 1300 um, on the clock tree
+# database of run 006), and detailed routing of run 006 was still at 1,280
+# violations after nine passes. The global placer leaves the 150 um of band
+# under the mouth, and 100 um either side of it, to the wires. The blockage
+# is soft, so the read-capture registers at the macros' pin edges stay where
+# they are put, and legalization may still use the rows (a partial blockage
+# is a hard one to the detailed placer).
+set mouth_top [expr {$north_y - $halo}]
+create_blockage -region [list [expr {$channel_west - 100}] [expr {$mouth_top - 150}] \
+    [expr {$channel_east + 100}] $mouth_top] -soft
+
 # ============================================================================
 # Pins
 # ============================================================================
