@@ -45,7 +45,7 @@ RTL_FILES   = $(VERILOG_FILES)
 SDC_FILES   = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_COMMON = flow/config.mk flow/load.tcl
 
-.PHONY: synth floorplan pdn place scan cts grt route final gds views signoff own-checks ci-flow check-floorplan ci clean
+.PHONY: synth floorplan pdn place scan cts grt route eco final gds views signoff own-checks ci-flow check-floorplan ci clean
 
 # ============================================================================
 # Synthesis (ORFS)
@@ -94,8 +94,13 @@ route: grt
 	$(call run_stage,$(DESIGN)/6_route.odb,$(DESIGN)/6_grt.odb $(FLOW_COMMON) flow/route.tcl,\
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(DESIGN)/6_route.log)
 
-final: route
-	$(call run_stage,$(DESIGN)/6_final.odb,$(DESIGN)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl,\
+eco: route
+	$(call run_stage,$(DESIGN)/6_eco.odb,$(DESIGN)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl,\
+	  ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(DESIGN)/6_eco.log && \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(DESIGN)/6_eco.log)
+
+final: eco
+	$(call run_stage,$(DESIGN)/6_final.odb,$(DESIGN)/6_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl,\
 	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(DESIGN)/6_final.log)
 
 # The GDS is streamed by the platform's KLayout script. The technology file

@@ -4,7 +4,7 @@
 set both_corners 1
 source flow/load.tcl
 
-read_db $design/6_route.odb
+read_db $design/6_eco.odb
 
 # ============================================================================
 # Fill

@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : last slew, capacitance and hold repair on the routed database
+# ----------------------------------------------------------------------------
+# The global-route stage repairs on estimated wires. This stage extracts the
+# routed wires, and where a slew, capacitance or hold miss remains it
+# buffers or resizes the nets concerned, legalizes, takes out the wires of
+# every net whose cells were added, moved or resized, and routes them
+# again. With nothing to repair, the routed database passes unchanged.
+#
+# Extraction drops the router's patches from the database in its session,
+# so the wires are extracted in a session of their own (ECO_STEP=extract)
+# and the repair session reads the SPEF.
+set both_corners 1
+source flow/load.tcl
+
+read_db $design/6_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/msr_func.sdc
+source $platform/setRC.tcl
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
+set_dont_touch [macro_read_nets]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.00
+
+set block [ord::get_db_block]
+
+# One extraction model serves both corners here, as in the final stage.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $design/6_route.spef
+    exit
+}
+read_spef $design/6_route.spef
+
+# Misses on the extracted wires: slew, capacitance and the worst hold slack
+# of both modes' scan-free view. scan_en is freed, as in the repair stages,
+# so that its own net counts.
+proc misses {label} {
+    unset_case_analysis [get_ports scan_en]
+    set slew [sta::max_slew_violation_count]
+    set cap  [sta::max_capacitance_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
+    set hold [sta::worst_slack_cmd min]
+    set setup [sta::worst_slack_cmd max]
+    utl::info FLW 60 [format "%s: %d slew and %d capacitance misses, setup %.3f ns, hold %.3f ns" \
+        $label $slew $cap $setup $hold]
+    return [list $slew $cap $setup $hold]
+}
+
+lassign [misses "routed"] slew cap setup hold
+
+if {!$slew && !$cap && $hold >= 0} {
+    utl::info FLW 62 "nothing to repair: the routed database passes unchanged"
+    file copy -force $design/6_route.odb $design/6_eco.odb
+    exit
+}
+
+# Cells and their places before the repair, and each net's pins.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports {scan_in[*]}]
+detailed_placement
+
+# Every net on a cell that is new, moved or of another master loses its
+# wires, so that the router takes it again from the new guides.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 61 "$changed cells added, moved or resized; [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $design/6_eco_congestion.rpt
+
+set router_options [list -output_drc $design/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$router_options
+set rounds 0
+while {[check_antennas -report_file $design/6_eco_antenna.rpt] && $rounds < 2} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    detailed_route {*}$router_options
+    incr rounds
+}
+global_connect
+
+write_db $design/6_eco.odb
