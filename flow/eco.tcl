@@ -100,7 +100,8 @@ foreach net [dict values $touched] {
 utl::info FLW 61 "$changed cells added, moved or resized; [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $design/6_eco_congestion.rpt
 
-set router_options [list -output_drc $design/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+# At most 12 passes, as in the routing stage.
+set router_options [list -output_drc $design/6_eco_drc.rpt -droute_end_iter 12 -verbose 1]
 detailed_route {*}$router_options
 set rounds 0
 while {[check_antennas -report_file $design/6_eco_antenna.rpt] && $rounds < 2} {

@@ -9,7 +9,12 @@ read_db $design/6_grt.odb
 # Detailed route
 # ============================================================================
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set router_options [list -output_drc $design/6_route_drc.rpt -droute_end_iter 64 -verbose 1]
+# Run 006 came down to 161 violations after 16 passes and then stalled,
+# each later pass on one thread for 5 to 12 minutes, so the router stops
+# after 12 passes; what is left stands in the report and in sign-off's drc.
+# Each pass writes its violations, to find where the router is stuck.
+set router_options [list -output_drc $design/6_route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 12 -verbose 1]
 detailed_route {*}$router_options
 
 # Nets still over an antenna ratio get diodes and a second routing round.
