@@ -44,8 +44,9 @@ proc misses {label} {
     set slew [sta::max_slew_violation_count]
     set cap  [sta::max_capacitance_violation_count]
     set_case_analysis 0 [get_ports scan_en]
-    set hold [sta::worst_slack_cmd min]
-    set setup [sta::worst_slack_cmd max]
+    # The command gives seconds.
+    set hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
+    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
     utl::info FLW 60 [format "%s: %d slew and %d capacitance misses, setup %.3f ns, hold %.3f ns" \
         $label $slew $cap $setup $hold]
     return [list $slew $cap $setup $hold]

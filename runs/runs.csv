@@ -4,3 +4,4 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 003_clock_tree,89e2481 with working-copy flow,clock tree,met,0.000,0.082,not routed,not routed,2625875
 004_global_route,89e2481 with working-copy flow,global route,met,0.000,0.032,0 (was 1160 and GRT-0116),not routed,2607902
 005_first_route,89e2481 with working-copy flow,GDS and sign-off,1.194,0.000,0.019,0,0,2607902
+006_frozen_outline,d478ef5,detailed route (stopped after 16 passes),met,0.000,-0.053,0,161 router violations (unfinished),2645745
