@@ -1,11 +1,18 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : last slew, capacitance and hold repair on the routed database
+# eco.tcl : last hold repair on the routed database
 # ----------------------------------------------------------------------------
 # The global-route stage repairs on estimated wires. This stage extracts the
-# routed wires, and where a slew, capacitance or hold miss remains it
-# buffers or resizes the nets concerned, legalizes, takes out the wires of
-# every net whose cells were added, moved or resized, and routes them
-# again. With nothing to repair, the routed database passes unchanged.
+# routed wires and reports the slew, capacitance and hold misses on them.
+# Where hold is missed it adds hold buffers, legalizes, takes out the wires
+# of every net whose cells were added, moved or resized, and routes them
+# again. With no hold miss, the routed database passes unchanged.
+#
+# Slew and capacitance misses are reported and left. Repairing them too was
+# tried on run 005's routed database: 27 slew misses gave 33 buffers, 356
+# cells added or moved and 706 nets routed again, and the router started
+# from 10,192 violations and was still at 1,475 after five passes and 22
+# minutes. A hold miss fails sign-off's slack check and a slew miss its
+# electrical check; only the first is repaired here.
 #
 # Extraction drops the router's patches from the database in its session,
 # so the wires are extracted in a session of their own (ECO_STEP=extract)
@@ -54,8 +61,8 @@ proc misses {label} {
 
 lassign [misses "routed"] slew cap setup hold
 
-if {!$slew && !$cap && $hold >= 0} {
-    utl::info FLW 62 "nothing to repair: the routed database passes unchanged"
+if {$hold >= 0} {
+    utl::info FLW 62 "no hold miss: the routed database passes unchanged"
     file copy -force $design/6_route.odb $design/6_eco.odb
     exit
 }
@@ -67,9 +74,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin 0.05
