@@ -105,8 +105,10 @@ foreach net [dict values $touched] {
 utl::info FLW 61 "$changed cells added, moved or resized; [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $design/6_eco_congestion.rpt
 
-# At most 12 passes, as in the routing stage.
-set router_options [list -output_drc $design/6_eco_drc.rpt -droute_end_iter 12 -verbose 1]
+# At most 4 passes: the router starts again from every violation that the
+# routing stage left, and those passes take 5 to 10 minutes each (runs 006
+# and 007); the new nets of a hold repair are few.
+set router_options [list -output_drc $design/6_eco_drc.rpt -droute_end_iter 4 -verbose 1]
 detailed_route {*}$router_options
 set rounds 0
 while {[check_antennas -report_file $design/6_eco_antenna.rpt] && $rounds < 2} {
