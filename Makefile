@@ -10,7 +10,7 @@ THREADS ?= 4
 MSR_ROOT := $(CURDIR)
 DESIGN   := $(BUILD)/msr
 ORFS_WORK = $(abspath $(BUILD))/orfs
-export MSR_ROOT THREADS BUILD
+export MSR_ROOT THREADS BUILD ROUTE_PASSES
 
 include flow/config.mk
 export RTL_DIR
