@@ -18,7 +18,10 @@ set passes 12
 if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
     set passes $::env(ROUTE_PASSES)
 }
-set router_options [list -output_drc $design/6_route_drc.rpt -droute_end_iter $passes -verbose 1]
+# Each pass writes its violations (6_route_drc.rpt-N.rpt), which show where
+# the router is stuck.
+set router_options [list -output_drc $design/6_route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $passes -verbose 1]
 detailed_route {*}$router_options
 
 # Nets still over an antenna ratio get diodes and a second routing round.
