@@ -11,7 +11,7 @@ read_db $design/6_grt.odb
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Run 006 came down to 161 violations after 16 passes and then stalled,
 # each later pass on one thread for 5 to 12 minutes, so the router stops
-# after 12 passes (ROUTE_PASSES on make's command line sets another bound,
+# after iteration 12, its thirteenth pass (ROUTE_PASSES on make's command line sets another bound,
 # which then enters the stage's hash); what is left stands in the report
 # and in sign-off's drc.
 set passes 12

@@ -5,3 +5,4 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 004_global_route,89e2481 with working-copy flow,global route,met,0.000,0.032,0 (was 1160 and GRT-0116),not routed,2607902
 005_first_route,89e2481 with working-copy flow,GDS and sign-off,1.194,0.000,0.019,0,0,2607902
 006_frozen_outline,d478ef5,detailed route (stopped after 16 passes),met,0.000,-0.053,0,161 router violations (unfinished),2645745
+007_capped_route,6d257d8 (routing at 364fdd5),detailed route (stopped in pass 13),met,0.000,0.032,0,987 router violations after 12 passes,2655320

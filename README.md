@@ -28,8 +28,9 @@ test.
 Runs 006 and 007 are the first at the frozen outline. Run 006 (commit
 d478ef5) was stopped in detailed routing at 161 violations after 16 passes
 (`runs/006_frozen_outline.rst`). Run 007 (stages to global routing at
-6d257d8, routing at 364fdd5, later stages at 1cede35) is recorded in
-`runs/007_capped_route.rst`. The only complete sign-off report so far is
+6d257d8, routing at 364fdd5) was stopped in its thirteenth router pass at
+987 violations, all in two spots below the north macros' pin edges
+(`runs/007_capped_route.rst`); it wrote no routed database. The only complete sign-off report so far is
 run 005's, made on the pre-freeze core of 2,563.68 x 1,602.72 um, which had
 not finished the kit's extra DRC rules and so gave no verdict. The
 testbench figures come from commit b0ba364.
@@ -64,7 +65,9 @@ Open:
   0.05 and 0 on Metal2 to Metal5, and overflows at the mouth and nowhere else
   at higher ones, even with the soft placement blockage under the mouth; the
   router then does not converge (run 006: 161 violations after 16 passes;
-  run 007: see its record). The router now stops after 12 passes.
+  run 007: 987 after 12, in two spots below the north macros' pin edges,
+  under the east ends of phase bank 0 and of the gain map). The router now
+  stops after iteration 12 and writes each pass's violations.
 - A complete sign-off at the frozen outline, and with it the clock tree's
   extracted insertion delay and skew, slew at macro input pins and clock
   pins, the scan inputs' port buffers and shift-mode hold. Each stands in
