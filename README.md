@@ -53,8 +53,8 @@ testbench figures come from commit b0ba364.
 Closed: the specification, the reference model and the testbench (twelve
 runs, all passing; coverage and mutants pass); the RTL at full size and its
 freeze; the floorplan, power grid, placement, scan stitching (eight chains),
-the clock tree (leaf gates over 64 registers are copied by position, which
-brought the tree stage from 2.741 to 2.456 ns), global routing, GDS and the
+the clock tree stage (leaf gates over 64 registers are copied by position, which
+brought its figure from 2.741 to 2.456 ns; the extracted figure is open), global routing, GDS and the
 hand-off views (`make views`); the project's own scripts.
 
 Open:
