@@ -50,8 +50,9 @@ global_connect
 # ============================================================================
 # Repair runs here only when the routes lose what the tree stage met.
 estimate_parasitics -global_routing
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
+# The command gives seconds.
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
 utl::info FLW 50 [format "global route: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 if {$setup_slack < 0 || $hold_slack < 0} {
     global_route -start_incremental

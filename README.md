@@ -88,10 +88,10 @@ own wake terms already cover; the pclk copy of the BIST ready, which always
 arrives before the eighth pclk edge; A_REN high on offset map writes, which
 only makes them write-through). A core reset during BIST is a restriction on
 use, not handled by the design. The EARLY_FRAME limit leaves 106 cycles
-between the 8,704-cycle settle gap and a frame that would be refused. The
-global-route stage's log line FLW-0050 prints slack in seconds formatted as
-ns (it reads 0.000); its decision to repair is taken on the sign and is
-right. The layout pictures show cell names.
+between the 8,704-cycle settle gap and a frame that would be refused. Up to
+commit 9daae05 the global-route stage's log line FLW-0050 printed slack in
+seconds formatted as ns (it read 0.000 in runs 006 and 007); its decision
+to repair was taken on the sign and was right. The layout pictures show cell names.
 
 ## Running
 
