@@ -896,8 +896,13 @@ Metal5 overflowed there and nowhere else (x 700 to 1,050 um, y 1,150 to
 puts a soft placement blockage over the band under the mouth: 150 um deep,
 from 100 um west of the channel to 100 um east of it. The global placer
 keeps cells out of it; the read-capture registers at the macro pin edges and
-legalized repair cells may still stand there. The channel itself keeps to
-30% cells.
+legalized repair cells may still stand there. The channel itself is closed
+to the global placer in the same way. Every north pin is more than 300 um
+from the band, farther than the repair's wire-length limit, so the first
+repeater and the hold buffers of each pin's wire are legalized into the
+channel; while the channel was closed to the detailed placer too, repair
+stacked them at the mouth (892 wire buffers in the 200 x 170 um under it
+after the clock tree stage of run 007).
 
 10.4 Power grid
 ---------------

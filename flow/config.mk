@@ -65,9 +65,17 @@ export TIE_FANOUT     = 8
 # ============================================================================
 # Placement
 # ============================================================================
+# The global placer spreads the cells it is given, and repair, scan, the
+# clock tree and hold repair then add about half as much cell area again
+# (677,129 um2 of movable cells at global placement, 2,655,320 um2 of cells
+# and macros after global routing, run 007). At a density of 0.65, the
+# densest 100 um squares of the band reached 92 to 95% under phase bank 0
+# after the tree, where run 007's router stalled. At 0.45 the placer uses
+# the band's empty east and west ends as well.
+export PLACE_DENSITY     = 0.45
+
 # Timing-driven global placement gave the same placement as the plain one
 # here, so it is left off.
-export PLACE_DENSITY     = 0.65
 export GPL_TIMING_DRIVEN = 0
 
 # Repair splits wires at 300 um. At 600 um placed WNS was 2 ns worse.

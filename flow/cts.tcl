@@ -695,7 +695,7 @@ estimate_parasitics -placement
 # pins over their limit after global routing without it, the worst
 # u_phase0/u_macro/A_DIN[0] at 1.39 ns against 0.38 ns at the fast corner.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_wires
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -709,7 +709,7 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 detailed_placement
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20
+repair_wires -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -70,12 +70,19 @@ place_sram u_phase3/u_macro $east_x   $south_y MX
 set halo $::env(MACRO_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# The pin channel carries 323 pins down to the band, so only a third of its
-# area takes cells.
+# The pin channel carries 323 pins down to the band. The global placer
+# leaves it to their wires (a soft blockage), but legalization may put
+# repeaters and hold buffers in it. Every north pin is more than 300 um from
+# the band, so a pin's wire is within the repair's length limit only if its
+# first buffer can stand in the channel. With the channel closed (a partial
+# blockage is a hard one to the detailed placer), the repair passes stacked
+# buffers on the north pins' wires at the mouth (11 on bist_bm[52] alone):
+# on run 007's databases the band's 200 x 170 um under the mouth held 295
+# wire buffers after placement, 499 after scan and 892 after the clock tree,
+# and global routing needed 45 extra passes to clear its overflow there.
 set channel_west [expr {$west_x + $macro_width + $halo}]
 set channel_east [expr {$middle_x - $halo}]
-create_blockage -region [list $channel_west [expr {$north_y - $halo}] $channel_east [expr {$margin_y + $core_height}]] \
-    -max_density 30
+create_blockage -region [list $channel_west [expr {$north_y - $halo}] $channel_east [expr {$margin_y + $core_height}]] -soft
 
 # Below the channel, the band takes every north pin's wire as it turns
 # towards the APB logic and the macro pin edges, and the BIST buses on their

@@ -87,3 +87,22 @@ proc clock_hub {} {
 
 # The keep-out that holds the hub free for the clock cells, in um.
 set hub_keepout 30.0
+
+# ----------------------------------------------------------------------------
+# Design repair with repeaters of sg13g2_buf_2 to sg13g2_buf_4
+# ----------------------------------------------------------------------------
+# The BIST buses and the north pins' wires cross the band under the north
+# macros to all six macros, and repair splits them every 300 um. With
+# sg13g2_buf_8 allowed, those repeaters were mostly sg13g2_buf_8 (445 of them,
+# 10,500 um2, in the 200 x 170 um under the east end of phase bank 0 on a
+# trial database), and that strip, where run 007's router stalled, was the
+# densest of the band. At the same placement density, repair without
+# sg13g2_buf_8 and sg13g2_buf_16 gave 4.4% less cell and macro area after
+# global routing and took the densest 100 um square there from 86% to 69%.
+# Timing repair may still use them.
+set repair_dont_use {sg13g2_buf_8 sg13g2_buf_16}
+proc repair_wires {args} {
+    set_dont_use $::repair_dont_use
+    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) {*}$args
+    unset_dont_use $::repair_dont_use
+}

@@ -117,7 +117,7 @@ set_dont_touch [macro_read_nets]
 # macro wrapper and needs its own buffer tree.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_wires
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 improve_placement

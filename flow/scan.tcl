@@ -228,7 +228,7 @@ for {set k 0} {$k < 8} {incr k} {
 set_dont_touch [macro_read_nets]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_wires
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
