@@ -27,10 +27,11 @@ source $platform/setRC.tcl
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
 set_dont_touch [macro_read_nets]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.40
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.00
+# The global-route stage's reserves (grt.tcl).
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 set block [ord::get_db_block]
 

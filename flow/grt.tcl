@@ -18,17 +18,19 @@ set_dont_touch [macro_read_nets]
 # and TopMetal2 belongs to the chip.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# The congestion map puts all overflow on the horizontal layers at the
-# mouth of the north pin channel, where the BIST buses fan out to all six
-# macros, while Metal4 and Metal5 stay under 20% used over the band.
-# Metal2 keeps a reserve for pin access, Metal3 and Metal5 give up most or
-# all of theirs. With 0.65, 0.5 and 0.15 on Metal2, Metal3 and above, and
-# later with 0.5, 0.25, 0.1 and 0.05 once the tree and hold buffers were in,
-# global routing did not converge at the channel mouth (GRT-0116).
-set_global_routing_layer_adjustment Metal2 0.40
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.00
+# Reserves of 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 leave Metal2 to
+# pin access and move the long wires up. Until the channel was opened to
+# legalized repeaters, global routing at those reserves did not converge at
+# the channel mouth (GRT-0116), where the stacked wire buffers stood, and
+# the stages used 0.40, 0.15, 0.05 and 0. On run 008's clock tree database
+# (channel open, density 0.45), global routing at the higher reserves had no
+# overflow after one extra pass, and the global routes' demand on Metal2
+# fell from 181,690 to 121,598 while Metal4 and Metal5 went from 7% and 5%
+# to 20% and 17% used. Run 007's router stalled on Metal2 shorts.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 # ============================================================================
 # Global route
