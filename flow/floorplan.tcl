@@ -79,7 +79,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # buffers on the north pins' wires at the mouth (11 on bist_bm[52] alone):
 # on run 007's databases the band's 200 x 170 um under the mouth held 295
 # wire buffers after placement, 499 after scan and 892 after the clock tree,
-# and global routing needed 45 extra passes to clear its overflow there.
+# and global routing needed 44 extra iterations to clear its overflow there.
 set channel_west [expr {$west_x + $macro_width + $halo}]
 set channel_east [expr {$middle_x - $halo}]
 create_blockage -region [list $channel_west [expr {$north_y - $halo}] $channel_east [expr {$margin_y + $core_height}]] -soft

@@ -24,7 +24,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # the channel mouth (GRT-0116), where the stacked wire buffers stood, and
 # the stages used 0.40, 0.15, 0.05 and 0. On run 008's clock tree database
 # (channel open, density 0.45), global routing at the higher reserves had no
-# overflow after one extra pass, and the global routes' demand on Metal2
+# overflow after 5 extra iterations, and the global routes' demand on Metal2
 # fell from 181,690 to 121,598 while Metal4 and Metal5 went from 7% and 5%
 # to 20% and 17% used. Run 007's router stalled on Metal2 shorts.
 set_global_routing_layer_adjustment Metal2 0.65

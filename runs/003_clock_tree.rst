@@ -46,22 +46,22 @@ record. The routed layout picture is in run 005.
 The table gives each version of the stage in order. The first four rows are
 on the RTL of 5f3463d, the rest on 89e2481.
 
-===================================================  =========  ========  ========
-Version                                              Insertion  Skew      Result
-===================================================  =========  ========  ========
-Taps by branch, one delay chain a branch             3.132 ns   1.156 ns  rejected
-Delays by gate group, two rounds at 0.13 ns a step   2.967 ns   0.725 ns  rejected
-Same, with ``repair_clock_nets`` after the tree      4.710 ns   1.000 ns  rejected
-Measured steps, add and remove, legalized each round 2.746 ns   0.426 ns  kept
-New RTL, same scripts                                3.019 ns   0.439 ns
-Builder's own insertion delay for gates left out     2.851 ns   0.446 ns  kept
-Hub cells held in place                              2.993 ns   0.431 ns  rejected
-Hub below the channel, two trunk buffers             2.879 ns   0.481 ns  kept
-Clusters of 100 um, buffers every 250 um             2.786 ns   0.487 ns  kept
-Free-running registers balanced by leaf buffer       2.721 ns   0.421 ns  kept
-Clusters of 150 um, buffers every 350 um             2.814 ns   0.425 ns  rejected
-Every sink in a group, fanout split                  2.714 ns   0.459 ns  current
-===================================================  =========  ========  ========
+====================================================  =========  ========  ========
+Version                                               Insertion  Skew      Result
+====================================================  =========  ========  ========
+Taps by branch, one delay chain a branch              3.132 ns   1.156 ns  rejected
+Delays by gate group, two rounds at 0.13 ns a step    2.967 ns   0.725 ns  rejected
+Same, with ``repair_clock_nets`` after the tree       4.710 ns   1.000 ns  rejected
+Measured steps, add and remove, legalized each round  2.746 ns   0.426 ns  kept
+New RTL, same scripts                                 3.019 ns   0.439 ns
+Builder's own insertion delay for gates left out      2.851 ns   0.446 ns  kept
+Hub cells held in place                               2.993 ns   0.431 ns  rejected
+Hub below the channel, two trunk buffers              2.879 ns   0.481 ns  kept
+Clusters of 100 um, buffers every 250 um              2.786 ns   0.487 ns  kept
+Free-running registers balanced by leaf buffer        2.721 ns   0.421 ns  kept
+Clusters of 150 um, buffers every 350 um              2.814 ns   0.425 ns  rejected
+Every sink in a group, fanout split                   2.714 ns   0.459 ns  current
+====================================================  =========  ========  ========
 
 3 Causes and fixes
 ==================

@@ -13,19 +13,19 @@ routed database was written.
 1 Results
 =========
 
-=================================  ===============================================
-Figure                             Value
-=================================  ===============================================
-Placement                          2,450,009 um2 of cells and macros, 59%
-Insertion delay, skew (tree stage) 2.741 ns, 0.471 ns over 6,751 sinks, 1,337 delay buffers
-Hold buffers, tree stage           2,516 for 907 endpoints
-Global route                       0 overflow after 29 extra passes, reserves 0.40/0.15/0.05/0
-Global route usage                 Metal2 39%, Metal3 40%, Metal4 12%, Metal5 10%
-Hold after global route            -0.053 ns, after 250 hold buffers legalized up to 195 um away
-Slew after global route            19 macro input pins over their limit
-Router violations by pass          33,877; 14,930; 14,388; 3,341; 2,505; 1,994; 1,616;
-                                   1,457; 1,280; 974; 436; 277; 200; 165; 162; 161
-=================================  ===============================================
+====================================  ===============================================
+Figure                                Value
+====================================  ===============================================
+Placement                             2,450,009 um2 of cells and macros, 59%
+Insertion delay, skew (tree stage)    2.741 ns, 0.471 ns over 6,751 sinks, 1,337 delay buffers
+Hold buffers, tree stage              2,516 for 907 endpoints
+Global route                          0 overflow after 28 extra iterations, reserves 0.40/0.15/0.05/0
+Global route usage                    Metal2 39%, Metal3 40%, Metal4 12%, Metal5 10%
+Hold after global route               -0.053 ns, after 250 hold buffers legalized up to 195 um away
+Slew after global route               19 macro input pins over their limit
+Router violations by pass             33,877; 14,930; 14,388; 3,341; 2,505; 1,994; 1,616;
+                                      1,457; 1,280; 974; 436; 277; 200; 165; 162; 161
+====================================  ===============================================
 
 The stages took 21 s (synthesis), 2 s, 3 s, 67 s (placement), 20 s (scan),
 207 s (clock tree), 292 s (global route), and detailed routing ran for two
@@ -76,7 +76,7 @@ global routing but leave the detailed router a region that it cannot clear.
 - A soft placement blockage keeps the global placer out of the 150 um of
   band under the mouth. With it, global routing at 0.5/0.25/0.1/0.05 still
   overflowed there (1,017 edges), so the reserves stay at
-  0.40/0.15/0.05/0, where it converges (45 extra passes).
+  0.40/0.15/0.05/0, where it converges (44 extra iterations).
 - The router stops after 12 passes and writes each pass's violations.
 - An ECO stage repairs slew, capacitance and hold on the extracted routed
   wires.

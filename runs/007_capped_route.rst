@@ -14,23 +14,23 @@ again.
 1 Results
 =========
 
-=================================  ===============================================
-Figure                             Value
-=================================  ===============================================
-Placement                          2,450,049 um2 of cells and macros, 59%
-Leaf gate copies                   51
-Insertion delay, skew (tree stage) 2.456 ns, 0.439 ns over 6,751 sinks, 1,390 delay buffers
-                                   (run 006: 2.741 ns, 0.471 ns)
-Hold buffers, tree stage           2,356 for 887 endpoints
-Hold after the tree stage          +0.052 ns (fast corner, placement parasitics)
-Global route                       0 overflow after 45 extra passes, reserves 0.40/0.15/0.05/0
-Global route usage                 Metal2 40%, Metal3 40%, Metal4 12%, Metal5 10%
-Hold after global route            +0.032 ns, no repair needed
-Slew after global route            4 macro input pins over their limit (run 006: 19),
-                                   worst u_phase0/u_macro/A_DIN[33] 0.79 ns against 0.60 ns
-Router violations by pass          33,689; 15,948; 15,338; 4,120; 3,519; 3,119; 2,976;
-                                   2,802; 2,582; 2,114; 1,203; 987
-=================================  ===============================================
+====================================  ===============================================
+Figure                                Value
+====================================  ===============================================
+Placement                             2,450,049 um2 of cells and macros, 59%
+Leaf gate copies                      51
+Insertion delay, skew (tree stage)    2.456 ns, 0.439 ns over 6,751 sinks, 1,390 delay buffers
+                                      (run 006: 2.741 ns, 0.471 ns)
+Hold buffers, tree stage              2,356 for 887 endpoints
+Hold after the tree stage             +0.052 ns (fast corner, placement parasitics)
+Global route                          0 overflow after 44 extra iterations, reserves 0.40/0.15/0.05/0
+Global route usage                    Metal2 40%, Metal3 40%, Metal4 12%, Metal5 10%
+Hold after global route               +0.032 ns, no repair needed
+Slew after global route               4 macro input pins over their limit (run 006: 19),
+                                      worst u_phase0/u_macro/A_DIN[33] 0.79 ns against 0.60 ns
+Router violations by pass             33,689; 15,948; 15,338; 4,120; 3,519; 3,119; 2,976;
+                                      2,802; 2,582; 2,114; 1,203; 987
+====================================  ===============================================
 
 The stages took 29 s (synthesis), 2 s, 4 s, 97 s (placement), 22 s (scan),
 241 s (clock tree) and 1,071 s (global route, most of it in the extra passes
@@ -46,7 +46,7 @@ wrote no routed database, and there is no GDS and no sign-off report.
 The clock tree stage met its targets with 0.24 ns to spare on the insertion
 delay, before extraction. The soft blockage kept cells out from under the
 channel mouth, but global routing still needed its lowest reserves and more
-extra passes than run 006 (45 against 29), and the router converged more
+extra iterations than run 006 (44 against 28), and the router converged more
 slowly than in run 006 (2,802 against 1,457 violations after 8 passes).
 Taking the cells away did not free the mouth: the overflow there is the
 wires' own (1,017 gcell edges at reserves of 0.5/0.25/0.1/0.05 with the
