@@ -6,7 +6,7 @@ source flow/load.tcl
 
 read_db $design/4_scan.odb
 read_constraints constraints/msr_func.sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
 set_dont_touch [macro_read_nets]
 
@@ -402,6 +402,112 @@ proc split_tree_fanout {} {
 }
 split_tree_fanout
 
+# ============================================================================
+# Repeaters to far loads
+# ============================================================================
+# The tree builder stops splitting a net once it has no more loads than the
+# cluster size, however far apart they are. Below the macro-side taps (the
+# wrappers' leaf gates and free-running registers) and on the BIST clock,
+# run 009 had nets of 3 to 6 loads spread over 1.5 to 1.9 mm, and the
+# wrappers' registers there had 233 ps of clock slew at the typical corner
+# against 150 ps, their leaf gates 298 ps. Those six nets have loads 975 to
+# 1,160 um from their tree buffer, and no other net one over 700 um. A tree
+# buffer's loads more than far_limit um from it are grouped by position
+# (loads within group_radius um of a group's first load), and each group
+# gets a chain of sg13g2_buf_8 from the buffer's place, along the band
+# first and then across it, one at least every repeater_step um, the last
+# at the group's centre. A chain is fed from the buffer's input net, beside
+# the buffer: fed from its output, the chains took the delays that the
+# balance below puts ahead of the buffer for its near loads, and their
+# registers came 0.5 ns after every other group. With a limit of 300 um, 65
+# groups took 117 repeaters and the insertion delay rose from 2.614 to
+# 3.038 ns at this stage.
+set far_limit      800.0
+set group_radius   150.0
+set repeater_step  400.0
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [um $x] [um $y]]
+}
+
+proc repeat_far_loads {} {
+    global far_limit group_radius repeater_step
+    set block [ord::get_db_block]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    set chains 0
+    set repeaters 0
+    foreach net $nets {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        lassign [pin_xy $driver] dx dy
+        set groups {}
+        foreach iterm [lsort -command {apply {{a b} {
+            expr {[lindex [pin_xy $a] 0] < [lindex [pin_xy $b] 0] ? -1 : 1}
+        }}} [loads_of $net]] {
+            lassign [pin_xy $iterm] x y
+            if {abs($x - $dx) + abs($y - $dy) <= $far_limit} continue
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index] seed_x seed_y members
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_radius} {
+                    lappend members $iterm
+                    lset groups $index [list $seed_x $seed_y $members]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y [list $iterm]]
+            }
+        }
+        set feed [[[$driver getInst] findITerm A] getNet]
+        set group_index 0
+        foreach group $groups {
+            set members [lindex $group 2]
+            set cx [expr {[tcl::mathop::+ {*}[lmap member $members {lindex [pin_xy $member] 0}]] / [llength $members]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap member $members {lindex [pin_xy $member] 1}]] / [llength $members]}]
+            set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            set stages [expr {int(ceil($length / $repeater_step))}]
+            set input $feed
+            for {set stage 1} {$stage <= $stages} {incr stage} {
+                set along [expr {$length * $stage / $stages}]
+                if {$along <= abs($cx - $dx)} {
+                    set x [expr {$dx + ($cx > $dx ? 1 : -1) * $along}]
+                    set y $dy
+                } else {
+                    set x $cx
+                    set y [expr {$dy + ($cy > $dy ? 1 : -1) * ($along - abs($cx - $dx))}]
+                }
+                set name "[[$driver getInst] getName]_far_${group_index}_$stage"
+                set input [add_buffer $name sg13g2_buf_8 $x $y $input]
+                incr repeaters
+            }
+            foreach member $members {
+                $member disconnect
+                $member connect $input
+            }
+            incr chains
+            incr group_index
+        }
+    }
+    utl::info FLW 47 "$chains far load groups given $repeaters repeaters"
+}
+repeat_far_loads
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -555,7 +661,7 @@ foreach gate [instances_of sg13g2_slgcp_1] {
     if {!$gated} {
         set lead 0.0
         if {[llength $pins] && [[[[lindex $pins 0] getInst] getMaster] isBlock]} {
-            set lead 0.3
+            set lead 0.15
         }
         lappend groups [list [$gate getName] [list driver $output] $pins $lead clk]
         continue
@@ -580,9 +686,11 @@ foreach name [array names tap_net clk_free_*] {
 # the group past the aim is not added, and one that did is taken out. The
 # buffer step varies from 0.11 ns to over 0.25 ns where a delay drives a
 # whole tree, and rounding to the nearest step let such groups end up to
-# 0.12 ns past the aim (run 006). The macro clock pins are aimed 0.3 ns
+# 0.12 ns past the aim (run 006). The macro clock pins are aimed 0.15 ns
 # early, because the read from A_CLK is the tightest path into the capture
-# registers. Each round legalizes and measures again, and adds or takes out
+# registers; the skew limit counts them too, and at 0.3 ns early run 009's
+# extracted clock had them 0.72 ns before the latest register against a
+# limit of 0.6 ns, with 1.4 ns of setup slack left on the read at placement. Each round legalizes and measures again, and adds or takes out
 # buffers at the step that the group itself showed. The first round fills
 # three quarters of each gap at a nominal step.
 #

@@ -1,29 +1,31 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : last hold repair on the routed database
+# eco.tcl : last setup and hold repair on the routed database
 # ----------------------------------------------------------------------------
 # The global-route stage repairs on estimated wires. This stage extracts the
-# routed wires and reports the slew, capacitance and hold misses on them.
-# Where hold is missed it adds hold buffers, legalizes, takes out the wires
-# of every net whose cells were added, moved or resized, and routes them
-# again. With no hold miss, the routed database passes unchanged.
+# routed wires at both corners and reports the slew, capacitance, setup and
+# hold misses on them. Where setup or hold is missed it repairs timing,
+# legalizes, takes out the wires of every net whose cells were added, moved
+# or resized, and routes them again. With no miss, the routed database
+# passes unchanged.
 #
 # Slew and capacitance misses are reported and left. Repairing them too was
 # tried on run 005's routed database: 27 slew misses gave 33 buffers, 356
 # cells added or moved and 706 nets routed again, and the router started
 # from 10,192 violations and was still at 1,475 after five passes and 22
-# minutes. A hold miss fails sign-off's slack check and a slew miss its
+# minutes. A timing miss fails sign-off's slack check and a slew miss its
 # electrical check; only the first is repaired here.
 #
 # Extraction drops the router's patches from the database in its session,
-# so the wires are extracted in a session of their own (ECO_STEP=extract)
-# and the repair session reads the SPEF.
+# so the wires are extracted in a session of their own (ECO_STEP=extract),
+# one SPEF a corner with the corner's capacitance scale (load.tcl), and the
+# repair session reads them.
 set both_corners 1
 source flow/load.tcl
 
 read_db $design/6_route.odb
 set ::clock_tree_built 1
 read_constraints constraints/msr_func.sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
 set_dont_touch [macro_read_nets]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -35,14 +37,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 set block [ord::get_db_block]
 
-# One extraction model serves both corners here, as in the final stage.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $design/6_route.spef
+    extract_corners $design/6_route_%s.spef {slow fast}
     exit
 }
-read_spef $design/6_route.spef
+read_spef -corner slow $design/6_route_slow.spef
+read_spef -corner fast $design/6_route_fast.spef
 
 # Misses on the extracted wires: slew, capacitance and the worst hold slack
 # of both modes' scan-free view. scan_en is freed, as in the repair stages,
@@ -62,8 +62,8 @@ proc misses {label} {
 
 lassign [misses "routed"] slew cap setup hold
 
-if {$hold >= 0} {
-    utl::info FLW 62 "no hold miss: the routed database passes unchanged"
+if {$hold >= 0 && $setup >= 0} {
+    utl::info FLW 62 "no setup or hold miss: the routed database passes unchanged"
     file copy -force $design/6_route.odb $design/6_eco.odb
     exit
 }
@@ -75,6 +75,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {$setup < 0} {
+    repair_timing -setup -setup_margin 0.05
+}
 unset_case_analysis [get_ports {scan_in[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin 0.05
@@ -108,7 +111,7 @@ global_route -end_incremental -congestion_report_file $design/6_eco_congestion.r
 
 # At most 4 passes: the router starts again from every violation that the
 # routing stage left, and those passes take 5 to 10 minutes each (runs 006
-# and 007); the new nets of a hold repair are few.
+# and 007); the nets of a last repair are few.
 set router_options [list -output_drc $design/6_eco_drc.rpt -droute_end_iter 4 -verbose 1]
 detailed_route {*}$router_options
 set rounds 0

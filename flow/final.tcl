@@ -28,14 +28,14 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $design/6_final.v
 # Extracted timing
 # ============================================================================
 # A first look after the views are written, because extraction drops the
-# router's patches from the database. Sign-off extracts the layout itself.
+# router's patches from the database. Each corner gets its capacitance
+# scale (load.tcl). Sign-off extracts the layout itself.
 set ::clock_tree_built 1
 read_constraints constraints/msr_func.sdc
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $design/6_final.spef
-read_spef $design/6_final.spef
+set_corner_rc
+extract_corners $design/6_final_%s.spef {slow fast}
+read_spef -corner slow $design/6_final_slow.spef
+read_spef -corner fast $design/6_final_fast.spef
 
 set reports $design/6_final
 report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports.setup.rpt

@@ -7,7 +7,7 @@ source flow/load.tcl
 read_db $design/5_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/msr_func.sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
 set_dont_touch [macro_read_nets]
 

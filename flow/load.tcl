@@ -106,3 +106,56 @@ proc repair_wires {args} {
     repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) {*}$args
     unset_dont_use $::repair_dont_use
 }
+
+# ----------------------------------------------------------------------------
+# Wire parasitics by corner
+# ----------------------------------------------------------------------------
+# The kit's extraction rules hold one nominal model. The sign-off corners
+# take its capacitance times 1.12 at the slow corner and times 0.88 at the
+# fast one (the sign-off command prints this on each run), with the same
+# resistance. The flow's own estimates and extractions scale the same way,
+# so that repair sees the corner that sign-off judges: run 009 repaired on
+# nominal wires, met setup by 0.092 ns on its own extraction and missed it
+# by 0.402 ns at sign-off on a read_index-to-window path of u_deconv.
+array set corner_cap_scale {slow 1.12 typ 1.00 fast 0.88}
+
+# The platform's per-layer estimates (setRC.tcl), with each capacitance
+# scaled by corner. With one corner loaded, that corner is the slow one.
+proc set_corner_rc {} {
+    set corners [expr {[info exists ::both_corners] && $::both_corners ? {slow fast} : {slow}}]
+    set file [open $::platform/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+        set line [string trim $line]
+        if {![regexp {^set_(layer|wire)_rc } $line]} continue
+        set index [lsearch -exact $line -capacitance]
+        if {$index < 0} {
+            eval $line
+            continue
+        }
+        foreach corner $corners {
+            set words $line
+            set cap [expr {[lindex $words [expr {$index + 1}]] * $::corner_cap_scale($corner)}]
+            lset words [expr {$index + 1}] $cap
+            if {[llength $corners] > 1} {
+                lappend words -corner $corner
+            }
+            eval $words
+        }
+    }
+}
+
+# Extracts the routed wires of the loaded database into one SPEF file a
+# corner, named by the pattern's %s. Extraction drops the router's patches
+# from the database in its session, so it runs in a session of its own.
+proc extract_corners {pattern corners} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    # Each adjust_rc scales the extracted values, not the last adjusted ones.
+    foreach corner $corners {
+        set scale $::corner_cap_scale($corner)
+        adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+        write_spef [format $pattern $corner]
+    }
+}

@@ -5,7 +5,7 @@ source flow/load.tcl
 
 read_db $design/3_pdn.odb
 read_constraints constraints/msr_func.sdc
-source $platform/setRC.tcl
+set_corner_rc
 
 # Repair buffers from sg13g2_buf_2 up. Fanout trees of sg13g2_buf_1 cost the
 # lane pre-add 0.65 ns and the BIST read 0.35 ns at placement.

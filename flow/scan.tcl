@@ -5,7 +5,7 @@ source flow/load.tcl
 
 read_db $design/4_place.odb
 read_constraints constraints/msr_func.sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
 
 set block [ord::get_db_block]

@@ -94,10 +94,14 @@ proc set_driving_cell {args} {
 }
 read_sdc constraints/msr_func.sdc
 
-# The extraction rules hold one model, so every corner gets the same RC.
+# The extraction rules hold one nominal model. As in the flow's stages
+# (load.tcl), the slow corner takes its capacitance times 1.12 and the fast
+# corner times 0.88, with the same resistance.
+set cap_scale [dict get {slow 1.12 typ 1.00 fast 0.88} $view]
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+adjust_rc -res_factor 1.0 -cc_factor $cap_scale -gndc_factor $cap_scale
 write_spef $views/msr_$view.spef
 read_spef $views/msr_$view.spef
 
