@@ -84,6 +84,13 @@ proc add_buffer {name master_name x y input_net} {
 # the gate's area, split in halves along the longer side. A copy is the
 # same cell on the same inputs, so every register keeps its gated clock.
 set leaf_limit 64
+# A gate that is copied anyway gets one part at least every leaf_span um of
+# its registers' box (half perimeter). Run 010's u_presum_gate had 159
+# registers over 1,963 um in three parts, and the first part's 53 registers
+# arrived from 2.480 to 2.636 ns at this stage: the latest arrival of any
+# group, which sets the balance's aim, and so the insertion delay (2.723 ns
+# extracted, against a limit of 2.7 ns).
+set leaf_span 600.0
 
 # Register clock pins of a gate, or nothing when it also feeds a gate or a
 # macro.
@@ -122,6 +129,11 @@ foreach gate [instances_of sg13g2_slgcp_1] {
     set pins [leaf_registers $gate]
     if {[llength $pins] <= $leaf_limit} continue
     set parts [expr {([llength $pins] + $leaf_limit - 1) / $leaf_limit}]
+    set xs [lmap pin $pins {lindex $pin 0}]
+    set ys [lmap pin $pins {lindex $pin 1}]
+    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set parts [expr {max($parts, int(ceil($span / $leaf_span)))}]
     set index 0
     foreach part [split_parts $pins $parts] {
         set x [expr {[tcl::mathop::+ {*}[lmap pin $part {lindex $pin 0}]] / [llength $part]}]
@@ -690,9 +702,12 @@ foreach name [array names tap_net clk_free_*] {
 # early, because the read from A_CLK is the tightest path into the capture
 # registers; the skew limit counts them too, and at 0.3 ns early run 009's
 # extracted clock had them 0.72 ns before the latest register against a
-# limit of 0.6 ns, with 1.4 ns of setup slack left on the read at placement. Each round legalizes and measures again, and adds or takes out
+# limit of 0.6 ns, with 1.4 ns of setup slack left on the read at
+# placement. Each round legalizes and measures again, and adds or takes out
 # buffers at the step that the group itself showed. The first round fills
-# three quarters of each gap at a nominal step.
+# three quarters of each gap at a nominal step. Delayed clk groups stop
+# 0.05 ns below the aim: in run 010 the latest register of such a group
+# came 0.053 ns later on the extracted wires than at this stage.
 #
 # The pclk registers are aimed at the macros' A_BIST_CLK arrival. The BIST
 # inputs are timed from the registers' mean arrival, and their hold at the
@@ -715,7 +730,7 @@ foreach group $groups {
     }
 }
 set aim(pclk) [mean [lmap pin $bist_clock_pins {arrival $pin}]]
-set aim_margin(clk)  0.02
+set aim_margin(clk)  0.05
 set aim_margin(pclk) 0.0
 foreach round {0.75 1.0 1.0 1.0} {
     foreach group $groups {
