@@ -505,11 +505,18 @@ registers would need three buffer levels below it, and those gates came
 last. The clock tree stage therefore copies every such leaf gate: each copy
 is the same cell on the same clock, enable and test enable, and takes the
 registers of one part of the gate's area, halved along the longer side until
-no copy has more than 64 (51 copies). Every register keeps the gated clock of
-its own enable. Delay buffers then balance the groups up to the latest
-group's latest register, never past it.
+no copy has more than 64, and a copied gate gets at least one part for every
+600 um of its registers' box (52 copies). Every register keeps the gated
+clock of its own enable. Delay buffers then balance the groups up to 0.05 ns
+below the latest group's latest register, never past it.
 
-The macros' ``A_CLK`` pins are scheduled about 0.3 ns before the capture
+The tree builder stops splitting a net once it has no more loads than its
+cluster size, however far apart they are. Where a tree buffer's loads lie
+more than 800 um from it (below the macro-side taps and on the BIST clock),
+each group of them gets a chain of repeaters, one every 400 um or less, fed
+from the buffer's input net.
+
+The macros' ``A_CLK`` pins are scheduled about 0.15 ns before the capture
 registers, within the skew limit, because the memory read path is the
 tightest (section 11.1). The port registers are kept near the tree's mean
 arrival, so the insertion delay drops out of the port budgets.
@@ -918,6 +925,12 @@ Signals route on Metal1 to Metal5.
 11 Timing budgets
 =================
 
+Wires are timed at each corner with the kit's nominal extraction model, its
+capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one,
+with the same resistance. Every flow stage estimates and extracts that way,
+as sign-off does; with nominal wires the flow read a path 0.494 ns better
+than sign-off (run 009).
+
 11.1 Memory read path
 ---------------------
 
@@ -932,11 +945,11 @@ Setup uncertainty                        \-0.29
 ``A_CLK`` to ``A_DOUT``, 7.3 derated     \-7.7
 Setup and wire into the capture flop     \-0.4
 Remaining                                1.3
-Early macro clock                        \+0.3
-Slack planned                            1.6
+Early macro clock                        \+0.15
+Slack planned                            1.45
 =======================================  ===========
 
-The address and enables into the macro lose the same 0.3 ns. Their setup
+The address and enables into the macro lose the same 0.15 ns. Their setup
 is at most 0.4 ns, so they keep more than 8 ns.
 
 11.2 Lanes and other paths

@@ -6,3 +6,7 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 005_first_route,89e2481 with working-copy flow,GDS and sign-off,1.194,0.000,0.019,0,0,2607902
 006_frozen_outline,d478ef5,detailed route (stopped after 16 passes),met,0.000,-0.053,0,161 router violations (unfinished),2645745
 007_capped_route,6d257d8 (routing at 364fdd5),detailed route (stopped in pass 13),met,0.000,0.032,0,987 router violations after 12 passes,2655320
+008_open_channel,74f19df,detailed route (stopped in the antenna round),met,0.000,0.015,0,0 router violations after 5 passes,2539356
+009_full_signoff,bbc36d1,GDS and sign-off,-0.402,-0.443,0.021,0,0,2539519
+010_corner_rc,4ee1539,GDS and sign-off,0.301,0.000,0.082,0,0,2545026
+011_signoff,69af6be,GDS and SIGNOFF PASS,0.201,0.000,0.074,0,0,2541163
