@@ -345,8 +345,17 @@ APB transfers during a core reset complete with PSLVERR and no effect, unless
 acknowledged before it (section 5). A transfer whose access phase starts at
 least one ``pclk`` period after ``rst_n`` rises completes normally. One that
 starts earlier completes either normally or with PSLVERR and no effect, which
-is free. ``rst_n`` must not be asserted while ``bist_en`` is high, nor within
-four ``pclk`` cycles after it falls.
+is free.
+
+A core reset during BIST does not end the session. The BIST sequencer keeps
+its state while ``bist_en`` is high and until the normal exit has switched
+the macros back (section 7), and is cleared only then if ``rst_n`` is still
+low. BIST accesses carry on through the reset, A_BIST_EN falls only at the
+normal exit, and the pixel input, the output stream and the APB window stay
+off as in any BIST session until that exit. The rest of the core is reset at
+once, so after the exit the registers read their reset values and the input
+waits for phase 0. ``rst_n`` may be asserted at any time, for at least its
+minimum length.
 
 6.2 APB reset
 -------------

@@ -369,9 +369,9 @@ that are always loaded before a reset valid flag lets them be used (the
 capture registers, the held APB request and the lane data pipeline) may go
 without reset.
 
-A core reset (``rst_n``) clears the input, the pipeline, the lanes, the
-register file and the BIST sequencer, and leaves the maps as they are. Pixels
-are dropped during it. An APB reset (``presetn``) clears the APB slave and the
+A core reset (``rst_n``) clears the input, the pipeline, the lanes and the
+register file, and leaves the maps as they are. Pixels are dropped during it.
+It clears the BIST sequencer only outside a BIST session (section 8.3). An APB reset (``presetn``) clears the APB slave and the
 ``pclk`` side of BIST.
 
 The minimum length of ``rst_n`` is 8 ``clk`` cycles, and of ``presetn`` 4
@@ -388,7 +388,8 @@ Registers            reset values                               unchanged
 Maps, phase banks    unchanged                                  unchanged
 APB slave            keeps running, sees ready low              cleared, request dropped, PREADY low
 Core acknowledge     kept until the request falls               dropped when the request falls
-BIST sequencer       cleared (restriction in section 8.3)       unchanged
+BIST sequencer       cleared once a BIST session has ended          unchanged
+                     (section 8.3)
 ``pclk`` BIST side   unchanged                                  cleared, ``A_BIST_MEN`` off
 ===================  =========================================  =========================================
 
@@ -743,16 +744,28 @@ BIST access after X0 and no functional access until one cycle after the
 change. The BIST clock gives no pulse at X0 because ``bist_en`` arrives within
 18 ns of the previous edge, before the gate's latch opens in the low phase.
 
-8.3 Restrictions
-----------------
+8.3 Resets and restrictions
+---------------------------
 
-``rst_n`` must not be asserted while ``bist_en`` is high, nor in the four
-``pclk`` cycles after it falls. A core reset clears the sequencer at once, so
-A_BIST_EN would fall in the same cycle as the reset and could break the
-macro's rule for the ``pclk`` cycles around it. ``scan_en`` must not rise
-while BIST is active for the same reason. ``bist_en`` must stay low for at
-least two ``pclk`` cycles between two BIST sessions, so that the ``clk``
-side sees the fall.
+A core reset can come at any time, from a watchdog or a supply monitor, so it
+must not cut a BIST session. The sequencer is cleared by ``rst_n`` only in a
+cycle in which its synchronized ``bist_en`` has been low for that cycle and
+the three before it and its synchronized ``bist_go`` is low. This is the
+condition on which the exit clears A_BIST_EN (section 8.2), so a core reset
+takes effect on the sequencer at the normal exit's edge or later, and BIST
+accesses carry on through it. Until then ``bist_active`` and ``func_hold``
+stay high, and the pixel input, the output stream and the APB window stay off
+as in any BIST session. The rest of the core is reset at once. A session
+entered while ``rst_n`` is low runs in the same way. The three-cycle history
+of ``bist_en`` has no reset and is flushed by ``clk`` three cycles after the
+synchronizer's output is known. At power-up, with ``bist_en`` low, the history
+and the synchronized ``bist_go`` are known and the sequencer cleared within
+the first ``pclk`` edge and four ``clk`` edges, about 80 ns, inside the 10
+cycles (97 ns) for which the shortest core reset holds the sequencer.
+
+``scan_en`` must not rise while BIST is active, because shift forces
+A_BIST_EN low at once. ``bist_en`` must stay low for at least two ``pclk``
+cycles between two BIST sessions, so that the ``clk`` side sees the fall.
 
 An APB reset during BIST turns A_BIST_MEN off and leaves A_BIST_EN set. After
 it, accesses are taken again from the eighth ``pclk`` edge after the first

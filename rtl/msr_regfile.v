@@ -533,8 +533,26 @@ module msr_regfile (
     // core a cycle after the pin's own synchronizer.
     assign exit_ready = (exit_count == 2'd3) & ~bist_en_sync & ~bist_go_sync;
 
+    // A core reset does not stop a BIST session. It clears the sequencer
+    // only in a cycle in which bist_en_sync has been low for the last three
+    // cycles and bist_go_sync is low, which is the condition of exit_ready,
+    // so the reset takes effect no earlier than the normal exit and A_BIST_EN
+    // falls only at the edge at which the exit would let it fall. Until then
+    // bist_active and func_hold stay high and keep the functional ports off.
+    // bist_en_seen holds bist_en_sync of the last three cycles. It has no
+    // reset, since a core reset must not clear it; a start at X is flushed
+    // three cycles after bist_en_sync is known.
+    reg  [2:0] bist_en_seen;
+    wire       seq_reset;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
+        bist_en_seen <= {bist_en_seen[1:0], bist_en_sync};
+    end
+
+    assign seq_reset = ~rst_n & ~bist_en_sync & ~bist_go_sync & ~(|bist_en_seen);
+
+    always @(posedge clk) begin
+        if (seq_reset) begin
             seq_state   <= SEQ_IDLE;
             drain_idle  <= 1'b0;
             exit_count  <= 2'd0;
