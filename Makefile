@@ -45,7 +45,7 @@ RTL_FILES   = $(VERILOG_FILES)
 SDC_FILES   = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_COMMON = flow/config.mk flow/load.tcl
 
-.PHONY: synth floorplan pdn place scan cts grt route eco final gds views signoff own-checks ci-flow check-floorplan ci clean
+.PHONY: synth floorplan pdn place scan cts grt route eco final gds views signoff own-checks scan-netlist ci-flow check-floorplan ci clean
 
 # ============================================================================
 # Synthesis (ORFS)
@@ -142,12 +142,18 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/msr
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS  ?= scripts/scan_shift.py scripts/four_state.py scripts/clock_tree.tcl \
-               scripts/gating_share.py scripts/power.py scripts/clock_slew.tcl \
+               scripts/gating_share.py scripts/power.py \
                scripts/topmetal2.py scripts/utilization.tcl
 
 signoff: views
 	signoff run signoff/msr.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# The scan database as a netlist. The scan shift check's fault test runs on
+# it, because a fault in the RTL then needs only synthesis to scan insertion.
+scan-netlist: scan
+	printf 'read_db %s\nwrite_verilog %s\n' $(DESIGN)/4_scan.odb $(DESIGN)/4_scan.v | \
+	  openroad -no_init -no_splash -threads $(THREADS)
 
 own-checks:
 	@if [ -z "$(strip $(OWN_CHECKS))" ]; then echo "own checks: none listed in OWN_CHECKS"; exit 1; fi; \

@@ -65,7 +65,7 @@
       "+test=bist +seed=4",
       "+test=reset +seed=5",
       "+test=tags",
-      "+test=reset +seed=6"
+      "+test=bist_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -522,6 +522,11 @@ registers, within the skew limit, because the memory read path is the
 tightest (section 11.1). The port registers are kept near the tree's mean
 arrival, so the insertion delay drops out of the port budgets.
 
+The constraints set no transition limit on the clock paths, so the flow and
+the timer hold clock nets to the cells' own Liberty limits. The slew at
+every register clock pin is held to 150 ps at the typical corner by the
+sign-off's clock check, which is the only clock-slew figure reported.
+
 6.6 Crossings
 -------------
 

@@ -180,6 +180,34 @@ module msr_sram (
         end
     end
 
+    // no A_BIST_EN change in the BIST clock cycle after an access
+    // The access is seen at the first clk edge after it, and a 40 ns BIST
+    // cycle spans at least four more clk edges of 9.71 ns.
+    localparam integer BIST_CYCLE_EDGES = 4;
+
+    reg       bist_access_flag;
+    reg       bist_access_seen;
+    reg [2:0] edges_since_access;
+
+    always @(posedge bist_clk) begin
+        if (macro_bist_men) begin
+            bist_access_flag <= ~bist_access_flag;
+        end
+    end
+
+    always @(posedge clk) begin
+        bist_access_seen <= bist_access_flag;
+        if (bist_access_flag != bist_access_seen) begin
+            edges_since_access <= 3'd0;
+        end else if (edges_since_access != 3'd7) begin
+            edges_since_access <= edges_since_access + 3'd1;
+        end
+        if (!scan_en && macro_bist_en != bist_en_last) begin
+            assert (edges_since_access >= BIST_CYCLE_EDGES)
+                else $error("msr_sram: A_BIST_EN changed in the BIST cycle after an access");
+        end
+    end
+
     // BIST access only with A_BIST_EN settled
     always @(posedge bist_clk) begin
         bist_en_at_bist_edge <= macro_bist_en;

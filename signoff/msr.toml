@@ -100,3 +100,57 @@ reason = "APB reset pin, asserted asynchronously into its msr_reset_sync and rel
 what = "unread_input"
 names = ["pprot"]
 reason = "APB4 protection is not used by this block"
+
+# ============================================================================
+# Faults
+# ============================================================================
+# A core reset that cuts a BIST session
+[[fault]]
+patch = "tests/faults/bist_reset_cut.patch"
+fails = "bench:run/test=bist_reset"
+
+# Each own check is run on a copy with one bad input. The RTL faults rebuild
+# only what their check reads, and the layout faults damage the final files.
+[[fault]]
+patch   = "tests/faults/own_four_state.patch"
+command = "python3 scripts/four_state.py"
+says    = "FAIL  four_state: RTL"
+needs   = ["build/msr/1_synth.v"]
+
+[[fault]]
+patch   = "tests/faults/own_gating_share.patch"
+command = "make --no-print-directory synth && python3 scripts/gating_share.py build/msr/1_synth.v"
+says    = "FAIL  gating_share: 0.0 %"
+
+[[fault]]
+patch   = "tests/faults/own_scan_shift.patch"
+command = "make --no-print-directory scan-netlist && python3 scripts/scan_shift.py build/msr/4_scan.v"
+says    = "macro pin samples not low"
+
+[[fault]]
+patch   = "tests/faults/own_clock_tree.patch"
+command = "openroad -no_init -no_splash -exit scripts/clock_tree.tcl"
+says    = "FAIL  clock_tree: insertion"
+needs   = ["build/msr/6_final.odb"]
+release = true
+
+[[fault]]
+build   = "sh tests/faults/own_power.sh"
+command = "python3 scripts/power.py"
+says    = "FAIL  power"
+needs   = ["build/msr/6_final.v", "build/msr/6_final.odb"]
+release = true
+
+[[fault]]
+build   = "python3 tests/faults/own_topmetal2.py"
+command = "python3 scripts/topmetal2.py"
+says    = "FAIL  topmetal2: 1 shapes on TopMetal2"
+needs   = ["build/msr/6_final.gds"]
+release = true
+
+[[fault]]
+build   = "openroad -no_init -no_splash -exit tests/faults/own_utilization.tcl"
+command = "openroad -no_init -no_splash -exit scripts/utilization.tcl"
+says    = "FAIL  utilization: outline differs"
+needs   = ["build/msr/4_place.odb", "build/msr/6_final.odb"]
+release = true
