@@ -123,7 +123,10 @@ gds: final
 # Hand-off views
 # ============================================================================
 # Abstract, netlist, constraints of both modes, and SPEF and Liberty at each
-# corner. Every view set is written in an OpenROAD session of its own.
+# corner. Every view set is written in an OpenROAD session of its own, and
+# the views are checked against each other and the floorplan on every call.
+# The LEF and the Liberty models are committed in views/, and sign-off
+# compares them with the ones built here.
 VIEWS = $(DESIGN)/views
 
 views: gds
@@ -132,6 +135,7 @@ views: gds
 	  for view in layout shift slow typ fast; do \
 	    VIEW=$$view $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$$view.log || exit 1; \
 	  done)
+	python3 scripts/check_views.py
 
 # ============================================================================
 # Sign-off

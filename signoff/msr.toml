@@ -102,6 +102,18 @@ names = ["pprot"]
 reason = "APB4 protection is not used by this block"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+# Committed in views/ and written again by make views from the final layout
+[[rebuilt]]
+committed = "views/msr.lef"
+built     = "$build/msr/views/msr.lef"
+
+[[rebuilt]]
+committed = "views/msr_*.lib"
+built     = "$build/msr/views/msr_*.lib"
+
+# ============================================================================
 # Faults
 # ============================================================================
 # A core reset that cuts a BIST session
@@ -115,7 +127,7 @@ fails = "bench:run/test=bist_reset"
 patch   = "tests/faults/own_four_state.patch"
 command = "python3 scripts/four_state.py"
 says    = "FAIL  four_state: RTL"
-needs   = ["build/msr/1_synth.v"]
+needs   = ["$build/msr/1_synth.v"]
 
 [[fault]]
 patch   = "tests/faults/own_gating_share.patch"
@@ -131,26 +143,35 @@ says    = "macro pin samples not low"
 patch   = "tests/faults/own_clock_tree.patch"
 command = "openroad -no_init -no_splash -exit scripts/clock_tree.tcl"
 says    = "FAIL  clock_tree: insertion"
-needs   = ["build/msr/6_final.odb"]
+needs   = ["$build/msr/6_final.odb"]
 release = true
 
 [[fault]]
 build   = "sh tests/faults/own_power.sh"
 command = "python3 scripts/power.py"
 says    = "FAIL  power"
-needs   = ["build/msr/6_final.v", "build/msr/6_final.odb"]
+needs   = ["$build/msr/6_final.v", "$build/msr/6_final.odb"]
 release = true
 
 [[fault]]
 build   = "python3 tests/faults/own_topmetal2.py"
 command = "python3 scripts/topmetal2.py"
 says    = "FAIL  topmetal2: 1 shapes on TopMetal2"
-needs   = ["build/msr/6_final.gds"]
+needs   = ["$build/msr/6_final.gds"]
 release = true
 
 [[fault]]
 build   = "openroad -no_init -no_splash -exit tests/faults/own_utilization.tcl"
 command = "openroad -no_init -no_splash -exit scripts/utilization.tcl"
 says    = "FAIL  utilization: outline differs"
-needs   = ["build/msr/4_place.odb", "build/msr/6_final.odb"]
+needs   = ["$build/msr/4_place.odb", "$build/msr/6_final.odb"]
+release = true
+
+# The layout session alone, since make views would stop at the check
+[[fault]]
+patch   = "tests/faults/own_check_views.patch"
+build   = "VIEW=layout THREADS=4 openroad -no_init -no_splash -threads 4 -exit flow/views.tcl"
+command = "python3 scripts/check_views.py"
+says    = "in_valid on Metal5, not Metal3"
+needs   = ["$build/msr/6_final.odb", "$build/msr/views/msr.v"]
 release = true
