@@ -932,13 +932,31 @@ after the clock tree stage of run 007).
 10.4 Power grid
 ---------------
 
-The standard cells are fed by Metal1 rails along the rows. Metal5 straps run
-east to west, TopMetal1 straps north to south, and the block's supply pins are
-its TopMetal1 straps. Over every macro, Metal5 straps cross the macro's
-Metal4 supply pins (VSS! over the full height, VDD! in the 38.8 um next to the
-pin edge and VDDARRAY! over the array), so that both VDD! and VDDARRAY! are
-tied to VDD. No shape is drawn on TopMetal2, which belongs to the chip.
-Signals route on Metal1 to Metal5.
+The standard cells are fed by Metal1 rails along the rows. The block's
+supply pins are TopMetal1 straps, 2.20 um wide at a 75.60 um pitch, which
+run north to south to the die edge. Each rail is joined to every TopMetal1
+strap of its net by a via stack. Metal5 straps run east to west. Over every
+macro they are 2.20 um wide at a 20.16 um pitch and cross the macro's Metal4
+supply pins (VSS! over the full height, VDD! in the 38.8 um next to the pin
+edge and VDDARRAY! over the array), so that both VDD! and VDDARRAY! are tied
+to VDD. Over the band between the macro rows, Metal5 straps join the
+TopMetal1 straps to each other, as given below.
+
+========================  ==================================================
+Band straps               Value
+========================  ==================================================
+Width                     2.20 um
+Pitch                     75.60 um, one VDD and one VSS strap each
+Position                  halfway between two rails, 12 pairs centred in
+                          the band
+Connection                TopMetal1 only
+Metal5 tracks             6 a strap, 144 of the 2,240 over the band (6.4%)
+========================  ==================================================
+
+No Metal5 strap lies over a rail, because pdngen builds no via stack from a
+rail to TopMetal1 through a Metal5 strap and stops with PDN-0179 (run 013).
+No shape is drawn on TopMetal2, which belongs to the chip. Signals route on
+Metal1 to Metal5.
 
 11 Timing budgets
 =================

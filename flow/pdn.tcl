@@ -21,13 +21,46 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 # Metal1 rails under TopMetal1 straps. The straps run to the die edge and are
-# the block's supply pins. TopMetal2 belongs to the chip. Metal5 is left to
-# signals over the band, because it runs the same way as the rails and
-# pdngen could not join straps there to them (PDN-0179).
+# the block's supply pins. TopMetal2 belongs to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# ----------------------------------------------------------------------------
+# Band straps
+# ----------------------------------------------------------------------------
+# Metal5 runs along the rails, and pdngen puts no via stack from a rail to
+# TopMetal1 through a Metal5 strap of either net. A rail under a strap is
+# cut off along its whole length and pdngen stops with PDN-0179, so each
+# strap is centred halfway between two rails. That centre is also halfway
+# between Metal5 tracks, and a 2.20 um strap takes six.
+# The pairs are centred in the band between the macro rows, one pair per
+# TopMetal1 pitch, with at least a macro halo to either row.
+set block       [ord::get_db_block]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set row_height  [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set band_bottom $core_bottom
+set band_top    [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+foreach macro [instances_of $sram] {
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "R0"} {
+        set band_top [expr {min($band_top, [ord::dbu_to_microns [$box yMin]])}]
+    } else {
+        set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]])}]
+    }
+}
+
+set strap_pitch 75.60
+set strap_pairs [expr {int(($band_top - $band_bottom - 2 * $::env(MACRO_HALO) - $strap_pitch / 2) / $strap_pitch) + 1}]
+set first_strap [expr {($band_top + $band_bottom - ($strap_pairs - 0.5) * $strap_pitch) / 2}]
+set first_strap [expr {$core_bottom + (round(($first_strap - $core_bottom) / $row_height - 0.5) + 0.5) * $row_height}]
+utl::info FLW 12 [format "band %.2f to %.2f um: %d Metal5 strap pairs from %.2f um" \
+    $band_bottom $band_top $strap_pairs $first_strap]
+
+add_pdn_stripe -grid core -layer Metal5 -width 2.20 -pitch $strap_pitch \
+    -offset [format %.2f [expr {$first_strap - $core_bottom}]] -number_of_straps $strap_pairs
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ============================================================================
 # Macro grid
@@ -56,6 +89,48 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$floating} {
     utl::error FLW 11 "$floating supply pins are on no supply net"
+}
+
+# pdngen drops a strap that it cannot join, so the band straps built are
+# counted against those asked for.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set band_straps 0
+set band_vias   0
+foreach net_name {VDD VSS} {
+    set straps {}
+    set vias    {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$centre <= [ord::microns_to_dbu $band_bottom] || $centre >= [ord::microns_to_dbu $band_top]} {
+                continue
+            }
+            if {![$box isVia]} {
+                if {[$box getTechLayer] eq $metal5 && [$box getDX] > [ord::microns_to_dbu $strap_pitch]} {
+                    lappend straps $centre
+                }
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[$via getBottomLayer] eq $metal5} {
+                lappend vias $centre
+            }
+        }
+    }
+    set straps [lsort -unique $straps]
+    incr band_straps [llength $straps]
+    foreach centre $vias {
+        if {$centre in $straps} {
+            incr band_vias
+        }
+    }
+}
+utl::info FLW 13 "$band_straps Metal5 straps over the band, $band_vias vias from them to TopMetal1"
+if {$band_straps != 2 * $strap_pairs} {
+    utl::error FLW 14 "[expr {2 * $strap_pairs}] Metal5 straps over the band asked for, $band_straps built"
 }
 
 check_power_grid -net VDD
