@@ -684,8 +684,17 @@ foreach gate [instances_of sg13g2_slgcp_1] {
     }
 }
 # The free-running registers are spread over the band, so each leaf
-# buffer of their trees is a group of its own.
+# buffer of their trees is a group of its own. Their registers arrive
+# about 1.5 ns before the aim, and most of that delay is put once after
+# each tap, as a group of all the tap's registers, ahead of the leaf
+# groups, which then take only the rest. These chains never stop with the
+# clock gates. In run 011 each leaf group had a chain of its own, 233
+# delay buffers in all, and shared they came to 56, which took 0.40 mW
+# off the idle power (run 012).
 foreach name [array names tap_net clk_free_*] {
+    set tap [$block findInst $name]
+    lassign [subtree $tap_net($name)] pins gated
+    lappend groups [list $name [list driver [$tap findITerm X]] $pins 0.0 clk]
     foreach leaf [leaf_buffers $tap_net($name)] {
         lassign $leaf input pins
         lappend groups [list "$name [[$input getInst] getName]" [list load $input] $pins 0.0 clk]
@@ -732,6 +741,22 @@ foreach group $groups {
 set aim(pclk) [mean [lmap pin $bist_clock_pins {arrival $pin}]]
 set aim_margin(clk)  0.05
 set aim_margin(pclk) 0.0
+# The taps' shared delays go in first, so that the leaf groups below them
+# measure those before they take their own.
+foreach group $groups {
+    lassign $group name point pins lead clock
+    if {![info exists tap_net($name)]} continue
+    set late [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
+    set start($name) $late
+    set change [expr {int(floor(0.75 * ($aim(clk) - $aim_margin(clk) - $late) / $nominal_step))}]
+    if {$change > 0} {
+        add_delays $name $point $change
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+report_wns > /dev/null
+
 foreach round {0.75 1.0 1.0 1.0} {
     foreach group $groups {
         lassign $group name point pins lead clock
@@ -780,7 +805,7 @@ set all_arrivals {}
 foreach group $groups {
     lassign $group name point pins lead clock
     set values [lmap pin $pins {arrival $pin}]
-    if {$clock eq "clk"} {
+    if {$clock eq "clk" && ![info exists tap_net($name)]} {
         lappend all_arrivals {*}$values
     }
     set count [expr {[dict exists $delays_of $name] ? [llength [dict get $delays_of $name]] : 0}]
@@ -822,13 +847,7 @@ repair_wires
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-# The scan inputs are held by case analysis in this mode. Their hold check,
-# which does not depend on the period, is taken here as in shift mode, with
-# their setup check cut for this session only.
-unset_case_analysis [get_ports {scan_in[*]}]
-set_false_path -setup -from [get_ports {scan_in[*]}]
-repair_timing -hold -hold_margin 0.1
-set_case_analysis 0 [get_ports {scan_in[*]}]
+repair_hold 0.1
 detailed_placement
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

@@ -78,10 +78,7 @@ global_route -start_incremental
 if {$setup < 0} {
     repair_timing -setup -setup_margin 0.05
 }
-unset_case_analysis [get_ports {scan_in[*]}]
-set_false_path -setup -from [get_ports {scan_in[*]}]
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports {scan_in[*]}]
+repair_hold 0.05
 detailed_placement
 
 # Every net on a cell that is new, moved or of another master loses its

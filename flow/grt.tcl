@@ -59,7 +59,7 @@ utl::info FLW 50 [format "global route: setup %.3f ns, hold %.3f ns" $setup_slac
 if {$setup_slack < 0 || $hold_slack < 0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.1
+    repair_hold 0.1
     detailed_placement
     global_route -end_incremental -congestion_report_file $design/6_grt_congestion_repair.rpt
     estimate_parasitics -global_routing

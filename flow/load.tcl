@@ -18,8 +18,10 @@ read_lef $sram_dir/lef/$sram.lef
 
 # Stages up to placement work at the slow corner alone. From the clock tree
 # on, a stage sets both_corners before sourcing this file, and hold is
-# repaired at the fast corner. The kit has no SRAM view at -40 C, so the
-# macro's fast corner is its -55 C view.
+# repaired at both corners. The macro pins' hold is worst at the slow
+# corner, where their hold time is 0.68 to 0.96 ns against 0.28 to 0.38 ns
+# at the fast one. The kit has no SRAM view at -40 C, so the macro's fast
+# corner is its -55 C view.
 if {[info exists both_corners] && $both_corners} {
     define_corners slow fast
     read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -105,6 +107,39 @@ proc repair_wires {args} {
     set_dont_use $::repair_dont_use
     repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) {*}$args
     unset_dont_use $::repair_dont_use
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair with the kit's delay cells
+# ----------------------------------------------------------------------------
+# DONT_USE_CELLS keeps the delay cells out of synthesis and every other
+# repair, and hold repair alone may use them. Before repair, 579 macro
+# input pins were below the margin, the worst by 0.77 ns at the slow
+# corner (run 011). With sg13g2_buf_2 as the only hold buffer, the clock
+# tree stage took 2,322 of them for 740 endpoints, and with the delay
+# cells it took 613, with setup no worse (run 012). Once any delay cell
+# is allowed, the resizer picks its hold buffer among the delay cells
+# alone, by delay over area (sg13g2_dlygate4sd3_1).
+#
+# The scan inputs are held by case analysis in the functional mode. Their
+# hold check, which does not depend on the period, is taken here as in
+# shift mode, with their setup check cut for the rest of the session.
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc repair_hold {margin} {
+    unset_case_analysis [get_ports {scan_in[*]}]
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            dict incr masters [[$inst getMaster] getName]
+        }
+    }
+    utl::info FLW 48 "hold buffers in the design: [expr {[dict size $masters] ? $masters : 0}]"
 }
 
 # ----------------------------------------------------------------------------

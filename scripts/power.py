@@ -20,7 +20,7 @@ MAX_HALF_SHARE = 82.0
 
 build = netlist.build_folder()
 final_netlist = sys.argv[1] if len(sys.argv) > 1 else os.path.join(build, "msr/6_final.v")
-final_db = os.path.join(build, "msr/6_final.odb")
+final_db = os.environ.get("FINAL_DB", os.path.join(build, "msr/6_final.odb"))
 work = os.path.join(build, "own/power")
 bench = json.load(open("design.json"))["bench"]
 clock_gate_model = "tb/cells/sg13g2_slgcp_1.v"
@@ -161,36 +161,75 @@ for label, plusargs in RUNS:
 simulated = time.time()
 
 # ============================================================================
-# Power at the slow corner
+# Power at the slow and typical corners
 # ============================================================================
-report = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/power.tcl"],
-                        capture_output=True, text=True, env=dict(os.environ, OWN_POWER=work))
-with open(os.path.join(work, "report.log"), "w") as handle:
-    handle.write(report.stdout + report.stderr)
+# The limits are judged at the slow corner. The typical corner is reported
+# for the hand-off, with the sign-off run's typical parasitics.
+CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C")
 figures = {}
-for line in report.stdout.splitlines():
-    fields = line.split()
-    if fields and fields[0] == "POWER":
-        figures[fields[1]] = dict(zip(("total", "macro", "pad", "annotated"), map(float, fields[2:6])))
-    elif line.startswith("FAIL"):
-        print(line)
-        sys.exit(1)
-if report.returncode or set(figures) != set(label for label, _ in RUNS):
-    netlist.fail(NAME, f"power report failed, see {work}/report.log")
+groups = {}
+for corner in CORNERS:
+    report = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/power.tcl"],
+                            capture_output=True, text=True,
+                            env=dict(os.environ, OWN_POWER=work, OWN_CORNER=corner, FINAL_DB=final_db))
+    log_file = os.path.join(work, f"report_{corner}.log")
+    with open(log_file, "w") as handle:
+        handle.write(report.stdout + report.stderr)
+    for line in report.stdout.splitlines():
+        fields = line.split()
+        if fields and fields[0] == "POWER" and len(fields) == 7 and fields[6] == corner:
+            figures[(corner, fields[1])] = dict(zip(("total", "macro", "pad", "annotated"), map(float, fields[2:6])))
+        found = re.match(r"GROUP (\w+) \{(.+)\} (\d+) (\S+)$", line)
+        if found:
+            groups.setdefault((corner, found.group(1)), {})[found.group(2)] = (int(found.group(3)), float(found.group(4)))
+        if line.startswith("FAIL"):
+            print(line)
+            sys.exit(1)
+    missing = [label for label, _ in RUNS if (corner, label) not in figures or (corner, label) not in groups]
+    if report.returncode or missing:
+        netlist.fail(NAME, f"power report at {corner} failed, see {log_file}")
 
-print(f"{'run':<6} {'cells mW':>9} {'macros mW':>10} {'total mW':>9} {'annotated':>10}")
-for label, _ in RUNS:
-    values = figures[label]
-    cells_mw = (values["total"] - values["macro"] - values["pad"]) * 1e3
-    values["cells"] = cells_mw
-    print(f"{label:<6} {cells_mw:>9.3f} {values['macro'] * 1e3:>10.3f} {values['total'] * 1e3:>9.3f} {values['annotated']:>9.1f}%")
+# The groups must account for the whole report.
+for (corner, label), values in figures.items():
+    listed = sum(watts for _, watts in groups[(corner, label)].values())
+    if abs(listed - values["total"]) > 1e-3 * values["total"]:
+        netlist.fail(NAME, f"breakdown of {label} at {corner} gives {listed * 1e3:.3f} mW "
+                     f"against {values['total'] * 1e3:.3f} mW reported")
 
-idle_share = 100.0 * figures["idle"]["cells"] / figures["full"]["cells"]
-half_share = 100.0 * figures["half"]["cells"] / figures["full"]["cells"]
+print(f"{'corner':<16} {'run':<5} {'cells mW':>9} {'macros mW':>10} {'total mW':>9} {'of full':>8} {'annotated':>10}")
+for corner in CORNERS:
+    for label, _ in RUNS:
+        values = figures[(corner, label)]
+        values["cells"] = (values["total"] - values["macro"] - values["pad"]) * 1e3
+    for label, _ in RUNS:
+        values = figures[(corner, label)]
+        share = 100.0 * values["cells"] / figures[(corner, "full")]["cells"]
+        print(f"{corner:<16} {label:<5} {values['cells']:>9.3f} {values['macro'] * 1e3:>10.3f} "
+              f"{values['total'] * 1e3:>9.3f} {share:>7.1f}% {values['annotated']:>9.1f}%")
+    idle = 100.0 * figures[(corner, "idle")]["cells"] / figures[(corner, "full")]["cells"]
+    half = 100.0 * figures[(corner, "half")]["cells"] / figures[(corner, "full")]["cells"]
+    print(f"{corner:<16} standard cells idle {idle:.1f} % (limit {MAX_IDLE_SHARE:.0f}), "
+          f"half {half:.1f} % (limit {MAX_HALF_SHARE:.0f}) of full load")
+
+# Breakdown at the slow corner, macros included
+slow = CORNERS[0]
+full_total = figures[(slow, "full")]["total"]
+print(f"\n{'group at ' + slow:<36} {'cells':>7} {'idle mW':>8} {'half mW':>8} {'full mW':>8} {'of full':>8}")
+for group in sorted(groups[(slow, "full")], key=lambda name: -groups[(slow, "full")][name][1]):
+    count = groups[(slow, "full")][group][0]
+    idle, half, full = (groups[(slow, label)].get(group, (0, 0.0))[1] * 1e3 for label, _ in RUNS)
+    print(f"{group:<36} {count if count else '':>7} {idle:>8.3f} {half:>8.3f} {full:>8.3f} "
+          f"{100.0 * full / (full_total * 1e3):>7.1f}%")
+print()
+
+cells = {label: figures[(slow, label)]["cells"] for label, _ in RUNS}
+idle_share = 100.0 * cells["idle"] / cells["full"]
+half_share = 100.0 * cells["half"] / cells["full"]
 timing = f"build {built - started:.0f} s, simulation {simulated - built:.0f} s, report {time.time() - simulated:.0f} s"
 detail = (f"standard cells idle {idle_share:.1f} % of full (limit {MAX_IDLE_SHARE:.0f}), "
-          f"half {half_share:.1f} % (limit {MAX_HALF_SHARE:.0f}), full {figures['full']['cells']:.2f} mW; {timing}")
-low_annotation = [label for label, values in figures.items() if values["annotated"] < 95.0]
+          f"half {half_share:.1f} % (limit {MAX_HALF_SHARE:.0f}), full {cells['full']:.2f} mW; {timing}")
+low_annotation = sorted(set(f"{label} at {corner}" for (corner, label), values in figures.items()
+                            if values["annotated"] < 95.0))
 if idle_share > MAX_IDLE_SHARE or half_share > MAX_HALF_SHARE or low_annotation:
     if low_annotation:
         detail += f"; activity on under 95 % of pins in {', '.join(low_annotation)}"
