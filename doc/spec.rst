@@ -1062,11 +1062,14 @@ same, so with the idle share r of full-load power:
    P_half / P_full = r + (1 - r) x 51,200 / 67,584 = r + 0.758 x (1 - r)
    P_half / P_full <= 0.82   when   r <= 0.257
 
-Half rate therefore passes whenever idle is at most about 25%, provided that
-a pixel costs the same at both rates. With one level of gates and 10% of flops
-free-running, idle would be 27 to 42% of full load. The root gates and
-the limit of about 100 free-running flops bring the estimate to 7 to 11%
-(about 0.4 mW against 3.6 to 5.7 mW).
+Half rate therefore passes whenever idle is at most about 25%, provided that a
+pixel costs the same at both rates. It does not quite: in run 011 the
+half-rate ratio was 81.7% against the 78.4% that its idle share of 10.9%
+gives. Most of the excess is in the clock network, because the front-end root
+gate passes about twice as many clock edges per pixel at half rate (run 012).
+With one level of gates and 10% of flops free-running, idle would be 27 to 42%
+of full load. The root gates and the limit of about 100 free-running flops
+bring the estimate to 7 to 11% (about 0.4 mW against 3.6 to 5.7 mW).
 
 13.2 IR drop
 ------------
