@@ -24,14 +24,95 @@ set router_options [list -output_drc $design/6_route_drc.rpt -drc_report_iter_st
     -droute_end_iter $passes -verbose 1]
 detailed_route {*}$router_options
 
-# Nets still over an antenna ratio get diodes and a second routing round.
-# That round starts again from every violation left, so it has at most 4
-# passes.
+# Nets still over an antenna ratio get diodes and another routing round,
+# which starts again from every violation left and so has at most 4 passes.
+# Rerouting around the diodes can push a neighbour over its ratio (one net
+# was left after two rounds in run 014), so up to four rounds are run. The
+# router advises one repair iteration on detailed routes (GRT-0121).
 set rounds 0
-while {[check_antennas -report_file $design/6_route_antenna.rpt] && $rounds < 2} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+while {[check_antennas -report_file $design/6_route_antenna.rpt] && $rounds < 4} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     detailed_route -output_drc $design/6_route_drc.rpt -droute_end_iter [expr {min($passes, 4)}] -verbose 1
     incr rounds
+}
+
+# ----------------------------------------------------------------------------
+# Macro pins over the ratio
+# ----------------------------------------------------------------------------
+# A diode cannot stand within the macro halo, so a macro input whose Metal2
+# wire stays over the ratio keeps failing however many diodes are added (a
+# 200 um wire into u_gain A_DIN[52] in run 014, ratio 209 against 200). A
+# buffer just outside the halo below the pin drives the pin's last wire
+# instead, and its own output diffusion protects the long part.
+proc violating_macro_pins {report} {
+    set pins {}
+    set pin ""
+    foreach line [split [read_text $report] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {$pin ne "" && [string match *VIOLATED* $line]} {
+            set parts     [split $pin /]
+            set inst_name [join [lrange $parts 0 end-1] /]
+            set inst      [[ord::get_db_block] findInst $inst_name]
+            if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                lappend pins [list $pin $inst_name [lindex $parts end]]
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc read_text {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
+set macro_pins {}
+if {[check_antennas -report_file $design/6_route_antenna.rpt]} {
+    set macro_pins [violating_macro_pins $design/6_route_antenna.rpt]
+}
+if {[llength $macro_pins]} {
+    set block [ord::get_db_block]
+    set standoff [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 4.0}]]
+    global_route -start_incremental
+    set nets {}
+    foreach macro_pin $macro_pins {
+        lassign $macro_pin pin_name inst_name term_name
+        set inst  [$block findInst $inst_name]
+        set iterm [$inst findITerm $term_name]
+        set net   [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        # The north row faces down and the south row, mirrored, faces up.
+        if {[$inst getOrient] eq "R0"} {
+            set y [expr {[[$inst getBBox] yMin] - $standoff}]
+        } else {
+            set y [expr {[[$inst getBBox] yMax] + $standoff}]
+        }
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin_name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name antenna]]
+        foreach buffer_iterm [$buffer getITerms] {
+            if {[$buffer_iterm getNet] ne "NULL" && ![[$buffer_iterm getNet] isSpecial]} {
+                lappend nets [$buffer_iterm getNet]
+            }
+        }
+    }
+    detailed_placement
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 71 "[llength $macro_pins] macro pins over the antenna ratio get a buffer: [join [lmap pin $macro_pins {lindex $pin 0}] {, }]"
+    global_route -end_incremental
+    detailed_route -output_drc $design/6_route_drc.rpt -droute_end_iter [expr {min($passes, 4)}] -verbose 1
+}
+
+if {[check_antennas -report_file $design/6_route_antenna.rpt]} {
+    utl::warn FLW 70 "antenna violations left after $rounds repair rounds, see $design/6_route_antenna.rpt"
 }
 
 write_db $design/6_route.odb
