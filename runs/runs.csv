@@ -10,3 +10,6 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 009_full_signoff,bbc36d1,GDS and sign-off,-0.402,-0.443,0.021,0,0,2539519
 010_corner_rc,4ee1539,GDS and sign-off,0.301,0.000,0.082,0,0,2545026
 011_signoff,69af6be,GDS and SIGNOFF PASS,0.201,0.000,0.074,0,0,2541163
+012_hold_power,69af6be with the run 012 flow changes,global route,0.062,0.000,0.042,0,not routed,2528625
+013_band_straps,69af6be with the band straps,ECO on the routed database,0.267,0.000,0.074,0,0 router violations,not measured
+014_full_run,84d18cc,GDS and sign-off (SIGNOFF FAIL: antenna and rebuilt),0.099,0.000,0.064,0,0,2532675
