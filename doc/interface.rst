@@ -417,7 +417,9 @@ while BIST is active.
 9 Integration notes
 ===================
 
-The constraints assume the drivers and loads listed below.
+The abstract, the clocks' insertion delay at each corner, power and the
+hand-off views are given in the integration notes. The constraints assume
+the drivers and loads listed below.
 
 ============================  ======================  =================
 Ports                         Driver                  Load
