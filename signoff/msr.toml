@@ -147,6 +147,7 @@ needs   = ["$build/msr/6_final.odb"]
 release = true
 
 [[fault]]
+name    = "own_power"
 build   = "sh tests/faults/own_power.sh"
 command = "python3 scripts/power.py"
 says    = "FAIL  power"
@@ -154,6 +155,7 @@ needs   = ["$build/msr/6_final.v", "$build/msr/6_final.odb"]
 release = true
 
 [[fault]]
+name    = "own_topmetal2"
 build   = "python3 tests/faults/own_topmetal2.py"
 command = "python3 scripts/topmetal2.py"
 says    = "FAIL  topmetal2: 1 shapes on TopMetal2"
@@ -161,6 +163,7 @@ needs   = ["$build/msr/6_final.gds"]
 release = true
 
 [[fault]]
+name    = "own_utilization"
 build   = "openroad -no_init -no_splash -exit tests/faults/own_utilization.tcl"
 command = "openroad -no_init -no_splash -exit scripts/utilization.tcl"
 says    = "FAIL  utilization: outline differs"
