@@ -241,3 +241,89 @@ finish a sealed frame while the next frame's subframe 0 arrives, with
 (section 4.4), and the BIST read leaves through the capture registers
 (section 6.6). Both are covered by the runs above, but neither has yet had a
 review of its own.
+
+4 Findings on the first signed-off layout
+=========================================
+
+Run 011 ended in SIGNOFF PASS, but a reading of its layout, constraints,
+flow and records found cases 1 to 5 below, and the first full run with
+their fixes (run 014) found case 6. Each is fixed at its cause, and the runs
+named are in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 16 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A core reset in the middle of a BIST write cleared the BIST
+       sequencer at once. A_BIST_EN fell inside the ``pclk`` cycle of the
+       access, against the macro's rule, so the word could be corrupted,
+       and the functional ports came back while the BIST pins still drove.
+       The specification forbade the reset, but a watchdog or supply
+       monitor can reset the core at any time.
+     - serious
+     - The sequencer is cleared by ``rst_n`` only once the condition of
+       the normal exit holds, so BIST leaves only by its exit sequence and
+       the functional ports stay off until then (section 8.3). The RTL
+       wrapper asserts in addition that A_BIST_EN never changes in the
+       BIST cycle after an access.
+     - ``+test=bist_reset``: a minimum core reset at every ``clk`` edge
+       across BIST writes (25 cases), reads (29), after ``bist_en`` falls
+       (18) and after it rises (16); fault
+       ``tests/faults/bist_reset_cut.patch``
+     - passing
+   * - 2
+     - The own clock-slew script passed while measuring nothing, because
+       the constraints set no clock-path transition limit.
+     - minor
+     - The script is removed. The specification states that no clock-path
+       limit is set and that the sign-off's clock check holds every
+       register clock pin to 150 ps at the typical corner (section 6.5).
+     - sign-off ``clocks``, run 016
+     - passing
+   * - 3
+     - The own scripts' bad inputs were applied by hand, so no run showed
+       that each check still fails on them.
+     - minor
+     - Each bad input is a fault of the sign-off configuration, judged by
+       the ``faults`` check: RTL faults in every run, layout faults in a
+       release run.
+     - sign-off ``faults``, run 016 (RTL faults) and run 017 (layout
+       faults)
+     - passing
+   * - 4
+     - Hold repair added 2,322 ``sg13g2_buf_2`` for 740 endpoints, 93% of
+       them on macro input pins, where the SRAM's hold time is up to
+       0.96 ns, and half-rate power passed by 0.3 points.
+     - minor
+     - Hold repair alone may use the kit's delay cells, and the free-running
+       clock taps take their balance delay once (run 012). Hold buffers
+       fell from 2,322 to 745, but half-rate power moved only from 81.7%
+       to 81.5%, because the excess lies in the RTL's clock-gate enables.
+     - run 012 at the clock tree and global route, run 016
+     - passing, power margin still thin
+   * - 5
+     - The grid had no Metal5 over the band, and PDN-0179 had never been
+       diagnosed.
+     - minor
+     - pdngen builds no rail via stack through a Metal5 strap, so the band
+       straps are centred between rails and joined to TopMetal1 alone. They
+       take 6.4% of the band's Metal5 tracks (section 10.4, run 013).
+     - run 013 at global route and detailed route, run 016
+     - passing
+   * - 6
+     - In run 014 one macro input (``u_gain`` A_DIN[52]) was left over the
+       Metal2 antenna ratio (209 against 200), because a diode cannot stand
+       within the macro halo and each repair round added one that did not
+       protect the wire.
+     - serious
+     - Up to four repair rounds, then a buffer outside the halo for any
+       macro pin still over the ratio (run 014).
+     - sign-off ``antenna``, run 016
+     - passing

@@ -1042,6 +1042,29 @@ placed cell count, ties included, is nearest 31,000. By this rule
 ``LANES`` = 1, the default of ``msr``. The counts for both values are kept in
 the run records.
 
+The final layout at ``LANES`` = 1 holds the placed cells below, counted by
+``scripts/cell_count.tcl`` on the final database of run 016. Fill cells and
+the six macros are not counted.
+
+================================================  ======  ============
+Part                                              Cells   Area, um2
+================================================  ======  ============
+Logic from synthesis, 6,913 flops included        28,424  673,311
+Repair buffers (wires, fanout, ports)             14,429  191,421
+Hold buffers (delay cells)                        745     12,166
+Clock tree buffers                                3,406   61,341
+Clock gates                                       131     4,041
+Tie cells                                         871     6,321
+Antenna diodes                                    75      408
+Total                                             48,081  949,009
+================================================  ======  ============
+
+The logic alone is 28,424 cells against the estimate of 31,000, and the
+total is 55% over it. Most of the excess is repair buffers: the die is
+2.6 mm wide, the north pins' wires run more than 300 um to the band, and
+the kit's fanout limit of 8 binds every net. The estimate allowed 3,500
+cells for clock gates, buffers and repair, where the layout holds 18,711.
+
 13 Power
 ========
 
@@ -1091,5 +1114,8 @@ Drop in a strap carrying 1/33 of the current              about 0.6 mV
 
 The rails and via stacks between straps add far less. Peak load (subframe 3
 with the drain, about 30 mW) gives under 5 mV, so the grid keeps a wide
-margin. These figures are estimates until the power script and sign-off
-measure them.
+margin. These figures were estimates. On the final layout (run 016) the
+standard cells take 18.9 mW and the macros 0.72 mW at full load at the slow
+corner, about 18 mA at 1.08 V, and sign-off measures a static drop of 0.071%
+on VSS (0.77 mV) and 0.046% on VDD (0.50 mV), with the grid fed at every
+TopMetal1 pin shape.

@@ -13,3 +13,6 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 012_hold_power,69af6be with the run 012 flow changes,global route,0.062,0.000,0.042,0,not routed,2528625
 013_band_straps,69af6be with the band straps,ECO on the routed database,0.267,0.000,0.074,0,0 router violations,not measured
 014_full_run,84d18cc,GDS and sign-off (SIGNOFF FAIL: antenna and rebuilt),0.099,0.000,0.064,0,0,2532675
+015_views,5862e94,hand-off views from run 014's global route (sign-off PASS on its build),0.099,0.000,0.064,0,0,2532686
+016_release,dfebea0,GDS and SIGNOFF PASS (--record),0.099,0.000,0.064,0,0,2532686
+017_release,f4e687a on the build of dfebea0,SIGNOFF PASS at the release bars,0.099,0.000,0.064,0,0,2532686

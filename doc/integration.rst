@@ -1,0 +1,251 @@
+==========================================
+Embroidery-MSR integration notes
+==========================================
+
+1 Block
+=======
+
+``msr`` is a hard block of one flat level on IHP SG13G2. It takes raw pixels
+at its west edge, sends the sharpened 128x128 frame at its east edge, and is
+configured, tested and clocked through a pin channel on its north edge. The
+figures in these notes come from run 016 (commit dfebea0) unless a table says
+otherwise. The ports and their protocols are given in the interface
+description, and the design in the specification.
+
+2 Abstract
+==========
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 2,600.16 x 1,636.74 um (4,255,786 um2). Its core
+is inset by 10.08 um on the west and east sides and 11.34 um on the south and
+north sides. Six SRAM macros stand in two rows of three along the north and
+south edges, with the logic in the band between them.
+
+2.2 Signal pins
+---------------
+
+Every signal pin is a 0.20 x 0.72 um rectangle at the die edge. The pins are
+grouped by edge as below, in die coordinates from the south-west corner.
+
+==========================  =====  =======  ======================  ==================
+Group                       Pins   Edge     Layer                   Span, um
+==========================  =====  =======  ======================  ==================
+Pixel input                 19     west     Metal3                  y 788.24 to 848.92
+Output stream               34     east     Metal3                  y 763.04 to 874.12
+APB4, BIST, scan, clocks    323    north    Metal2 (162), Metal4    x 810.62 to 965.38
+and resets                                  (161)
+==========================  =====  =======  ======================  ==================
+
+The north pins lie in the 186.56 um channel between the gain map and phase
+bank 0 at a pitch of two tracks. The chip's wires reach them from the north
+on Metal2 and Metal4, and the west and east pins from the side on Metal3.
+
+2.3 Supplies
+------------
+
+The supply pins are the block's TopMetal1 straps, 2.20 um wide and running
+the full height of the die. There are 34 VDD and 34 VSS straps, alternating
+at a pitch of 37.8 um, the first VSS strap at x = 22.58 um. The chip feeds
+them from its own TopMetal2 straps, which run east to west across the block
+and drop a via onto each TopMetal1 strap they cross. Any TopMetal2 grid whose
+VDD and VSS straps cross the block serves, and the denser the crossings the
+less the chip's own drop.
+
+The block draws nothing on TopMetal2. The chip may route TopMetal2 over the
+whole block, and keeps its TopMetal2 shapes at least 5 um from one another
+as the kit's spacing rule for that layer requires. The abstract obstructs
+Metal1 to TopMetal1 over the whole outline apart from each pin and its
+layer's minimum spacing, so no chip wire enters the block below TopMetal2.
+
+3 Clocks
+========
+
+``clk`` is the core clock at 9.71 ns (103 MHz) in the functional mode and 40
+ns in shift, and ``pclk`` the APB and BIST clock at 40 ns. The constraints
+assume that each is driven by an ``sg13g2_buf_8`` at the pin. The two clocks
+are asynchronous to each other, and every crossing inside the block is
+synchronized.
+
+The insertion delay and skew of ``clk`` at the block's registers and macro
+clock pins are given below from the final layout with extracted wires,
+together with the mean arrival at the block's port registers, from which
+the port budgets count. The chip's own port registers at the readout and the
+formatter should be clocked at about that mean arrival at the same corner.
+
+======================  =========  ========  ================  ===================
+Corner                  Insertion  Skew      Macro ``A_CLK``   Port registers,
+                                                               ``clk`` / ``pclk``
+======================  =========  ========  ================  ===================
+Slow, 1.08 V, 125 C     2.656 ns   0.454 ns  2.202 to 2.371    2.361 / 2.051 ns
+Typical, 1.20 V, 25 C   1.665 ns   0.271 ns  1.394 to 1.491    1.492 / 1.291 ns
+Fast, 1.32 V, -40 C     1.122 ns   0.179 ns  0.943 to 1.002    1.000 / 0.874 ns
+======================  =========  ========  ================  ===================
+
+The limits are 2.7 ns of insertion and 0.6 ns of skew at the slow corner. The
+macros' clock pins are scheduled about 0.15 ns ahead of the registers that
+capture their data.
+
+4 Port budgets
+==============
+
+The constraints give the chip the external delays below, counted from the
+mean clock arrival at the block's port registers. Each input is driven by an
+``sg13g2_buf_4``.
+
+======================  =====  ======  ==================  ==================  ===========
+Interface               Mode   Clock   Input delay, max    Output delay, max   Output load
+======================  =====  ======  ==================  ==================  ===========
+Pixel input             func   clk     3.9 ns              \-                  \-
+Output stream           func   clk     \-                  4.9 ns              50 fF
+APB4                    both   pclk    18 ns               18 ns               20 fF
+BIST                    both   pclk    18 ns               18 ns               20 fF
+Scan chains 0 to 6      both   clk     18 ns               18 ns               20 fF
+Scan chain 7            both   pclk    18 ns               18 ns               20 fF
+======================  =====  ======  ==================  ==================  ===========
+
+Every minimum input and output delay is 0 ns. ``rst_n`` and ``presetn`` are
+asserted asynchronously and released into the block's own synchronizers.
+``bist_en`` is synchronized into ``clk`` and bounded to one ``clk`` period
+from the pin.
+
+5 Resets
+========
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles and ``presetn`` for at
+least 4 ``pclk`` cycles, with both clocks running. Either may come at any
+time, alone or together. A core reset clears the input, the pipeline, the
+lanes and the register file and keeps the maps. During BIST it lets the
+session run on and takes effect on the BIST sequencer only at the normal
+exit, so no macro access is cut. An APB reset clears the APB slave and the
+``pclk`` side of BIST and leaves the core running.
+
+6 Scan and BIST
+===============
+
+6.1 Scan
+--------
+
+The block holds full scan in eight chains, stitched by placement. Chains 0 to
+6 hold the ``clk`` flops and chain 7 the ``pclk`` flops. The chain lengths of
+the final layout are given below.
+
+=========  =================  ======
+Chain      Clock              Flops
+=========  =================  ======
+0          clk                964
+1          clk                964
+2          clk                964
+3          clk                964
+4          clk                964
+5          clk                964
+6          clk                964
+7          pclk               165
+=========  =================  ======
+
+In shift both clocks run at 40 ns with ``scan_en`` high. Chain i shifts in at
+``scan_in[i]`` and out at ``scan_out[i]`` on the rising edge of its clock.
+``scan_out`` is 0 while ``scan_en`` is low. During shift every macro enable
+is held low and the BIST clock runs only while ``bist_en`` is high, so shift
+never writes a macro. The functional mode holds ``scan_en`` at 0 and the
+shift mode at 1. No capture mode is constrained, and the chip's test program
+must allow for that.
+
+6.2 BIST
+--------
+
+The BIST pins reach the macros' own BIST ports through a multiplexer on
+``pclk``. The chip's BIST controller raises ``bist_en`` and may present
+accesses from the eighth ``pclk`` edge after the first edge that samples it
+high. A write goes to every macro whose ``bist_men`` bit is set, and a read
+returns the data of the macro named by ``bist_sel`` on ``bist_dout`` after
+the second ``pclk`` edge. ``clk`` must run at 9.71 ns during BIST, because
+read data passes through the wrappers' capture registers on ``clk``.
+``bist_en`` must stay low for at least two ``pclk`` cycles between sessions.
+
+7 Power
+=======
+
+The power figures below come from the testbench's activity on the final
+netlist with extracted parasitics. Full load is one pixel a cycle with the
+8,704-cycle settle gap between frames, half load one pixel every second cycle
+with the same gap, both over one frame, and idle is both clocks running with
+no pixels over 20,000 cycles.
+
+======  =========  ====================  ============  ==========  ===========
+Load    Corner     Standard cells, mW    Macros, mW    Total, mW   Cells/full
+======  =========  ====================  ============  ==========  ===========
+Idle    slow       1.751                 0.031         1.782       9.3%
+Half    slow       15.378                0.661         16.039      81.5%
+Full    slow       18.870                0.719         19.590      100.0%
+Idle    typical    2.095                 0.005         2.100       9.1%
+Half    typical    18.832                0.863         19.695      81.4%
+Full    typical    23.130                0.934         24.063      100.0%
+======  =========  ====================  ============  ==========  ===========
+
+The limits apply to standard cells at the slow corner: idle at most 15% and
+half load at most 82% of full load. The six macros take 3.7% of the block's
+power at full load at the slow corner and 3.9% at the typical corner.
+
+Static IR drop at full load is 0.071% (0.77 mV) of the 1.08 V slow-corner
+supply per rail, with the block's grid fed at every TopMetal1 pin shape. It
+excludes the chip's own grid above the block, and the chip's budget of 3% per
+rail must cover both.
+
+8 Restrictions
+==============
+
+- ``clk`` must run during any reset, and at 9.71 ns during BIST.
+- ``scan_en`` must not rise while BIST is active.
+- ``bist_en`` must stay low for at least two ``pclk`` cycles between
+  sessions.
+- Pixels are dropped during a core reset, during BIST and until the next
+  phase 0 subframe after either.
+- Each macro's ``A_DLY`` is tied high inside the block.
+
+9 Views
+=======
+
+``make views`` writes the views below from the final layout. The LEF abstract
+and the Liberty models are committed in ``views/`` and are generated files.
+Sign-off rebuilds them and holds the committed ones to the rebuilt.
+
+================================================  ==================================================
+View                                              Content
+================================================  ==================================================
+``views/msr.lef``                                 abstract: pins, supply straps, obstructions
+``views/msr_slow_1p08V_125C.lib``                 timing model, slow corner, 1.08 V, 125 C
+``views/msr_typ_1p20V_25C.lib``                   timing model, typical corner, 1.20 V, 25 C
+``views/msr_fast_1p32V_m40C.lib``                 timing model, fast corner, 1.32 V, -40 C
+``msr.v``, ``msr_func.sdc``, ``msr_shift.sdc``    final netlist without fill, constraints of both
+                                                  modes
+``msr_slow.spef``, ``msr_typ.spef``,              parasitics at each corner
+``msr_fast.spef``
+``6_final.gds``                                   layout
+================================================  ==================================================
+
+The netlist, constraints, parasitics and GDS are written into the build
+folder (``build/msr/views/`` and ``build/msr/``) and are not committed. Each
+timing model is written in a session of its own with one corner loaded, so
+that its clock-to-output delays are that corner's. The models time the
+functional mode with propagated clocks and extracted wires. Inputs have setup
+and hold arcs and outputs clock-to-output arcs against the clock of their
+external delay, and ``clk`` and ``pclk`` carry the tree's insertion delay.
+The scan ports are left free in the models, so each chain's arcs and a
+combinational arc from ``scan_en`` to ``scan_out`` are included.
+
+The views have these known limits:
+
+- The fast corner's SRAM model is the kit's -55 C view, as the kit has no
+  SRAM view at -40 C. Fast-corner figures that involve the macros are
+  estimates.
+- Wires are extracted with the kit's one nominal model, its capacitance
+  scaled by 1.12 at the slow corner and 0.88 at the fast one. Slow and fast
+  figures are estimates on that account.
+- There is no shift-mode timing model. The scan arcs come from the
+  functional session.
+- ``rst_n`` and ``presetn`` have setup arcs from their bounds, with no
+  recovery or removal arcs, ``bist_en`` has no hold arc, and ``pprot`` has
+  no arc because no cell reads it.
+- The models carry no power data.

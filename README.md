@@ -8,56 +8,72 @@ it with a 5x5 Wiener kernel. The block is one flat level, `msr`, on IHP
 SG13G2 at 103 MHz, with six 1024x64 SRAM macros, one deconvolution lane
 (`LANES` = 1) and an APB4 register file.
 
-![Routed layout, run 011](runs/011_signoff.png)
+![Floorplan by unit, run 016](runs/016_floorplan.png)
 
 The macros sit in two rows of three, gain map and phase banks 0 and 1 to the
 north, offset map and phase banks 2 and 3 to the south, with their pins
 facing the band of logic between them. Pixels enter at the west edge, the
 output stream leaves at the east edge, and APB, BIST, scan, clocks and resets
-enter through the pin channel in the north row.
+enter through the pin channel in the north row. The picture colours the
+standard cells by unit; the routed layout is in the run records.
 
 ## Status
 
-Run 011 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone
-of commit 69af6be) ends in **SIGNOFF PASS msr**: 28 checks passed, none
-failed, and lock, frozen, rebuilt, levels, faults and record had nothing to
-judge (`runs/011_signoff.rst`; the clone had no locked copy beside it, and
-`signoff lock` in the project passes). The commits after 69af6be change only
-documents, run records and the pending list, which no stage reads; every
-figure below comes from run 011 unless the table says otherwise.
-`signoff/pending` is empty: every own script passed as well.
+**Release 1.0** is the layout of commit dfebea0. Its build was made by
+`make signoff THREADS=8` in the project's own checkout beside the locked
+limits, with the build folder emptied first, and that build was judged
+twice (`runs/016_release.rst`). Run 016 (`--record`, which wrote
+`runs/signoff.csv`) ends in **SIGNOFF PASS msr**: 31 checks passed, `lock`
+and `faults` judged, and frozen, levels and record not applicable. Run 017,
+the release run (`--release`, nothing open, the five layout faults planted
+as well), ends in **SIGNOFF PASS msr** with 32 checks passed and frozen and
+levels not applicable. Every own script passed on that build, and
+`signoff/pending` is empty. The commits after dfebea0 add the recorded
+figures, the names of three faults in the sign-off configuration (f4e687a,
+before run 017) and documents and run records, none of which a stage
+reads. Every figure below comes from run 016 unless the table says
+otherwise; run 017 gave the same figures.
 
-RTL freeze is declared at the RTL of commit 5f3463d: the outline follows
-from it (a core of 2,580.00 x 1,614.06 um at a 53% start, a die of
+RTL freeze is declared at the RTL of commit 5f3463d, and the outline
+follows from it (a core of 2,580.00 x 1,614.06 um at a 53% start, a die of
 2,600.16 x 1,636.74 um = 4,255,786 um2, 323 north pins in 388 slots of a
-186.56 um channel; the specification, section 10.1). After freeze an RTL
-change needs a reason from a report, a review or a failing test. No RTL has
-changed since.
+186.56 um channel; the specification, section 10.1). The locked limits
+carry that die area as a goal. One RTL change was made after freeze, for a
+finding of the design review (section 4, case 1): a core reset no longer
+cuts a BIST session (commit 82fba43; the wrapper's assertion added in
+25f8e11 is for simulation only).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 9.71 ns | setup +0.201 ns (func, slow); shift +5.747 ns | run 011 sign-off `slack` |
-| Hold, fast corner | 0 ns | +0.074 ns in both modes | run 011 sign-off `slack` |
-| Core clock insertion delay, slow corner | 2.7 ns | 2.510 ns (macro `A_CLK` 2.084 to 2.197 ns) | `scripts/clock_tree.tcl` on run 011 |
-| Core clock skew, slow corner | 0.6 ns | 0.426 ns over 6,751 sinks, macro clock pins included | as above |
-| Clock slew at register clock pins, typical corner | 150 ps | 132.9 ps | run 011 sign-off `clocks` |
-| Core flops behind clock gates | 90% | 98.4% (105 free-running of 6,745) | `scripts/gating_share.py` on run 011 |
-| Idle standard-cell power against full load | 15% | 10.9% | `scripts/power.py` on run 011 |
-| Half-rate power against full load, over a frame | 82% | 81.7% (full load 19.10 mW) | `scripts/power.py` on run 011 |
-| Last beat after subframe 3's last pixel, one lane | 12,800 cycles | 12,440 cycles | run 011 sign-off `bench` |
-| Static IR drop per rail | 3% | 0.054% (grid fed over all TopMetal1 pin shapes) | run 011 sign-off `ir` |
-| Utilization, cells and macros over the core | 53% at the start | 57.4% placed, 61.0% final | `scripts/utilization.tcl` on run 011 |
-| Planned size | 31,000 placed cells | 49,611 placed cells (sign-off's count); 28,386 logic cells, buffers and ties aside | run 011 sign-off `size`, `layout` |
-| DRC, LVS, routing | no marker | 0 markers (kit's main rules, 590 rules), LVS pass, 0 router violations | run 011 sign-off |
-| Equivalence, structure, crossings | pass | pass (545 crossings, 2 entries taken on their reason) | run 011 sign-off |
-| Line and branch coverage | 90% | 98.0% lines, 98.7% branches | run 011 sign-off `coverage` |
+| Core clock, slow corner, 5% OCV | 9.71 ns | setup +0.099 ns (func, slow); shift +5.931 ns | run 016 sign-off `slack` |
+| Hold, fast corner | 0 ns | +0.064 ns in both modes | run 016 sign-off `slack` |
+| Core clock insertion delay, slow corner | 2.7 ns | 2.656 ns (macro `A_CLK` 2.202 to 2.371 ns) | `scripts/clock_tree.tcl` on run 016 |
+| Core clock skew, slow corner | 0.6 ns | 0.454 ns over 6,754 sinks, macro clock pins included | as above |
+| Clock slew at register clock pins, typical corner | 150 ps | 105.5 ps | run 016 sign-off `clocks` |
+| Core flops behind clock gates | 90% | 98.4% (108 free-running of 6,748) | `scripts/gating_share.py` on run 016 |
+| Idle standard-cell power against full load | 15% | 9.3% | `scripts/power.py` on run 016 |
+| Half-rate power against full load, over a frame | 82% | 81.5% (full load 18.87 mW, slow corner) | `scripts/power.py` on run 016 |
+| Last beat after subframe 3's last pixel, one lane | 12,800 cycles | 12,440 cycles | run 016 sign-off `bench` |
+| Static IR drop per rail | 3% | 0.071% VSS, 0.046% VDD (grid fed over all TopMetal1 pin shapes) | run 016 sign-off `ir` |
+| Die area (outline goal of RTL freeze) | 4,255,786 um2 | 4,255,786 um2 | run 016 sign-off `goals` |
+| Utilization, cells and macros over the core | 53% at the start | 57.4% placed, 60.8% final | `scripts/utilization.tcl` on run 016 |
+| Planned size | 31,000 placed cells | 48,081 placed cells, of which 28,424 logic (the specification, section 12) | `scripts/cell_count.tcl`, run 016 sign-off `size` |
+| DRC, LVS, routing, antennas | no marker | 0 markers (kit's main rules, 590 rules), LVS pass, 0 router violations, 0 antenna nets | run 016 sign-off |
+| Equivalence, structure, crossings | pass | pass (545 crossings, 2 entries taken on their reason) | run 016 sign-off |
+| Line and branch coverage | 90% | 98.1% lines, 98.7% branches | run 016 sign-off `coverage` |
+| Mutants caught | 85% | 90% (27 of 30; control 20 of 20) | run 016 sign-off `mutants` |
 
 Closed: the specification, the reference model and the testbench; the RTL
-at full size and its freeze; the floorplan, power grid, placement, scan
-(eight chains, shift simulated through every chain), the clock tree, global
-and detailed routing, antenna repair, the ECO stage's extraction and checks, fill, GDS, the hand-off
-views (`make views`), the full sign-off in both modes at the slow, typical
-and fast corners, and the project's own scripts.
+at full size and its freeze; the floorplan, power grid (Metal5 straps over
+the macros and the band, TopMetal1 supply straps), placement, scan (eight
+chains, shift simulated through every chain), the clock tree, global and
+detailed routing, antenna repair, the ECO stage's extraction and checks,
+fill, GDS, the hand-off views (`make views`, checked by
+`scripts/check_views.py`, LEF and Liberty committed in `views/` and held to
+the rebuilt ones by sign-off), the integration notes
+(`doc/integration.rst`), the full sign-off in both modes at the slow,
+typical and fast corners, the faults of the project's own checks, and the
+project's own scripts.
 
 Open, and left out:
 
@@ -67,33 +83,43 @@ Open, and left out:
   The density rules are not checked either (`[decks] density` is unset):
   the block places filler cells only, and metal fill is left to the chip.
 - The ECO stage repairs setup and hold on its own extraction; slew and
-  capacitance misses on the routed wires are reported and left (see the
-  stage's header). In runs 010 and 011 it had nothing to repair, so its
-  repair path has not yet run on a real miss in a full run.
-- The power grid has Metal5 stripes over every macro and TopMetal1 straps
-  over the core, but no Metal5 straps over the band, where pdngen stopped
-  with PDN-0179. Static drop is 0.054% with the grid fed over all its
-  TopMetal1 pin shapes, which shows little about the chip's real feed.
+  capacitance misses on the routed wires are reported and left. In runs 010
+  to 016 it had nothing to repair, so its repair path has not yet
+  run on a real miss in a full run.
 
-Known weaknesses: three mutants survive that no port-level test can show
-(the core reset term of the front-end root gate's enable, which the units'
-own wake terms already cover; the pclk copy of the BIST ready, which always
-arrives before the eighth pclk edge; A_REN high on offset map writes, which
-only makes them write-through). A core reset during BIST is a restriction on
-use, not handled by the design. The EARLY_FRAME limit leaves 106 cycles
-between the 8,704-cycle settle gap and a frame that would be refused. The
-half-rate power ratio has little margin (81.7% against 82%; 81.8% in run
-010). Setup has 0.201 ns at the slow corner, on the select tree from
-`u_deconv/read_index` to the deconvolution window and kernel gates. The
-router logs GRT-0121 (one antenna iteration is advised when the source is
-detailed routing) in the routing stage's antenna round, which asks for
-five; the round ended with no violation in runs 009 to 011. The own clock
-slew script measures nothing, because the SDC sets no
-`set_max_transition -clock_path`; sign-off's `clocks` check holds the
-registers' clock pins to 150 ps. Up to commit 9daae05 the global-route
-stage's log line FLW-0050 printed slack in seconds formatted as ns (it read
-0.000 in runs 006 and 007); its decision to repair was taken on the sign and
-was right. The layout pictures show cell names.
+Known weaknesses:
+
+- Margins are thin in three places: setup +0.099 ns at the slow corner, on
+  the enable of the register file's response clock gate from
+  `u_input/pix_valid`; clock insertion delay 2.656 ns against 2.7 ns,
+  set by one late leaf of the `u_presum_gate` group to which every branch
+  is balanced (run 014); and half-rate power 81.5% against 82% of full
+  load, because the front-end root gate passes about twice as many clock
+  edges per pixel at half rate (run 012). The half-rate excess sits in the
+  RTL's clock-gate enables and was not changed after freeze.
+- Three mutants survive that no port-level test can show: the core reset
+  term of the front-end root gate's enable, which the units' own wake terms
+  already cover; the pclk copy of the BIST ready, which always arrives
+  before the eighth pclk edge; A_REN high on offset map writes, which only
+  makes them write-through.
+- The bench holds twelve runs, its limit, so the second seed of the reset
+  run gave way to `+test=bist_reset`; the remaining reset run covers rst_n
+  alone and with presetn. The `bist_reset` run cannot see A_BIST_EN and
+  relies on the wrapper's assertions for the macro rule; its output check
+  cannot fail, since no frame completes in that run, and it never combines
+  presetn with the core resets.
+- The EARLY_FRAME limit leaves 106 cycles between the 8,704-cycle settle
+  gap and a frame that would be refused.
+- The BIST ports' minimum input delay of 0 ns puts 392 macro BIST pins
+  below their hold time before repair; the repair covers them with delay
+  cells, and the constraint was not revisited.
+- The antenna repair at global route put 9 diodes on a clock net of the
+  free-running macro tap (run 012); their load was not measured apart.
+- The Liberty models hold no shift-mode view, no recovery or removal arcs
+  for the resets and no power data (`doc/integration.rst`, section 9).
+- The routed layout picture of the run records shows cell names.
+- A `SIGNOFF_FLAGS` value of two words on make's command line enters the
+  stage hashes (make splits it), so such a call rebuilds every stage.
 
 ## Running
 
@@ -111,16 +137,19 @@ database and the floorplan check. Other targets:
 |---|---|
 | `make place` | synthesis (ORFS), floorplan, power grid, placement |
 | `make route`, `make eco`, `make gds` | the stages up to detailed routing, the setup and hold ECO on the routed database (it passes the database unchanged when both are met on its own extraction), fill and GDS |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/msr.toml` and the project's own scripts; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. About 55 minutes at `THREADS=8` (run 011: 24 minutes to GDS, 3 for the views, 20 of sign-off, 8 of own scripts) |
-| `make views` | the hand-off views in `build/msr/views/`: LEF abstract, final netlist, both modes' SDC, and SPEF and Liberty at the slow, typical and fast corners |
+| `make views` | the hand-off views in `build/msr/views/`: LEF abstract, final netlist, both modes' SDC, and SPEF and Liberty at the slow, typical and fast corners, checked by `scripts/check_views.py`; the LEF and Liberty are committed in `views/` |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/msr.toml` and the project's own scripts; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` holds it to the release bars and plants the layout faults (the command refuses both flags in one run). About 90 minutes at `THREADS=8` (runs 016 and 017: 40 minutes to the views, 24 of sign-off with `--record`, 40 of the release run with its layout faults, 10 of own scripts) |
 | `make own-checks` | the project's own scripts on the final layout |
+| `make scan-netlist` | the netlist of the scan database, which the scan shift check's fault test reads |
 | `python3 model/gen_cases.py` | regenerates the testbench vectors in `tests/cases/` |
 
 Stages keep a content hash beside each database and rerun only when their
 inputs change. `BUILD` (default `build/`) and `THREADS` (default 4) may be
 set on the command line; a run repeats exactly only at the same thread
 count. `ROUTE_PASSES` bounds the router's passes (default 12) and, like any
-other setting on the command line, enters the stage hashes.
+other setting on the command line, enters the stage hashes. A run of record
+is made in the project's own checkout beside the locked limits, with the
+build folder emptied first, so that sign-off's `lock` check is judged.
 
 ## Tools
 
@@ -140,10 +169,11 @@ The project needs these installed tools:
 | `rtl/` | Verilog RTL, one module a file, top module `msr` |
 | `tb/` | the top-level testbench `msr_tb` and behavioural cell models for own simulations |
 | `model/` | the bit-exact reference model, its tests and the vector generator |
-| `tests/cases/` | generated testbench vectors; `tests/faults/` bad inputs for the project's own checks |
+| `tests/cases/` | generated testbench vectors; `tests/faults/` bad inputs for the bench and the project's own checks |
 | `constraints/` | one SDC per mode (`func`, `shift`) and their common part |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `scripts/` | the project's own sign-off scripts |
+| `scripts/` | the project's own sign-off scripts, the cell count and the layout pictures |
+| `views/` | the released LEF abstract and Liberty models, generated by `make views` |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and a record of each run that decided something |
