@@ -22,7 +22,9 @@ standard cells by unit; the routed layout is in the run records.
 **Release 1.0** is the layout of commit dfebea0. Its build was made by
 `make signoff THREADS=8` in the project's own checkout beside the locked
 limits, with the build folder emptied first, and that build was judged
-twice (`runs/016_release.rst`). Run 016 (`--record`, which wrote
+twice (`runs/016_release.rst`). The command refuses `--release` and
+`--record` in one run, so both sign-off runs and the own scripts were
+started by hand on that build, with the Makefile's own commands. Run 016 (`--record`, which wrote
 `runs/signoff.csv`) ends in **SIGNOFF PASS msr**: 31 checks passed, `lock`
 and `faults` judged, and frozen, levels and record not applicable. Run 017,
 the release run (`--release`, nothing open, the five layout faults planted
