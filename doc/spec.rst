@@ -457,21 +457,30 @@ test enable is ``scan_en`` unless stated. The gates are listed below.
 =====================  ================================  ===========================================
 Gate                   Clock and place                   Enable
 =====================  ================================  ===========================================
-Front-end root         ``clk``, ``u_front_gate`` in      corrector, updater or interleaver awake,
-                       the top level                     a pixel, a frame abort, reset
+Front-end step root    ``clk``, ``u_front_gate`` in      a front-end step (section 9.1), a frame
+                       the top level                     abort, the end of the row 63 flush, reset
+Front-end port root    ``clk``, ``u_port_gate`` in the   a map read in flight, an offset update
+                       top level                         queued or in its read-modify-write, a
+                                                         phase bank write, a frame start or abort,
+                                                         reset
 Deconvolution root     ``clk``, at the input of          drain busy, a stop of the lanes, the clear
                        ``msr_deconv``                    of a finished sweep, reset
 Register file root     ``clk``, at the input of          an APB access, a window access, an
                        ``msr_regfile``                   acknowledge to clear, a status event, reset
 Leaf gates             below a root gate, one per        the group's own load enable, or reset
                        register group with an enable
+Line buffer words      below the step root, one per      a step that writes that word
+                       word of the updater's line
+                       buffer (128)
 Macro clock            ``clk``, one per ``msr_sram``     a request on any port of that macro
 Capture clock          ``clk``, one per ``msr_sram``     a read started in the previous cycle,
                                                          or A_BIST_EN
 BIST clock             ``pclk``, in ``msr_bist``         ``bist_en``, test enable tied low
 =====================  ================================  ===========================================
 
-A root gate runs only while its group has work and stands where a
+Each enable is high in exactly the cycles in which a register behind the
+gate takes new data. The line buffer words have no reset and so no reset
+term. A root gate runs only while its group has work and stands where a
 distribution buffer would be. At least 90% of core flops are gated. The
 free-running ones are kept to about 100, namely the input register, the
 synchronizers, the BIST sequencer and the root gates' enable logic. Operand
@@ -792,9 +801,11 @@ between units are these.
 - ``msr_corrector`` raises ``map_read`` with ``map_addr`` in the cycle in which
   a pixel with column mod 4 = 0 is taken. Port A is always granted, and the
   gain and offset words are in ``gain_rdata`` and ``offset_rdata`` two cycles
-  later. ``cor_*`` carries each corrected pixel once, in order.
+  later. ``cor_*`` carries each corrected pixel once, in order, in a step of
+  the front end (section 9.1).
 - ``msr_updater`` computes the update of pixel (r, c) when pixel (r+1, c)
-  arrives and writes each offset word by read-modify-write on port B. It holds
+  arrives, forms the delta in its next step, and writes each offset word by
+  read-modify-write on port B. It holds
   ``hold_valid`` with ``hold_addr`` from the cycle after its read is granted
   through the cycle in which its write is granted. ``flush_busy`` is high
   while row 63 is still to be updated.
@@ -811,9 +822,96 @@ between units are these.
   row pairs have been sent. ``msr_input`` raises ``EARLY_FRAME`` from it.
 - Port C requests from ``msr_regfile`` are held until ``win_gnt``, and the
   read word is valid in ``map_rdata`` when ``win_rvalid`` is high.
-- Every ``wake`` output is high in each cycle in which a register of that unit
-  may change, the cycle of a synchronous reset included. The front-end root
-  clock gate runs while any of them or ``pix_valid`` is high.
+- Each front-end unit has a ``step_wake`` and a ``port_wake`` output. Each is
+  high in exactly the cycles in which a register of that unit behind the
+  step root or the port root takes new data, the cycle of a synchronous
+  reset included. ``busy`` is high while the unit holds a pixel, a delta or a
+  request, and feeds the BIST entry's idle test (section 8.2).
+
+9.1 Front-end pipeline
+----------------------
+
+The corrector, the updater and the interleaver move in steps rather than in
+cycles, so that a pixel costs the same clock edges at any pixel rate. A step
+is a cycle in which a pixel is taken, or one of the flush steps that push the
+last pixels of a subframe out. In a step every stage that holds a pixel hands
+it to the next one, and the pixel leaving the corrector's fifth stage goes to
+the updater and the interleaver in the same cycle (``cor_valid``). Between
+steps no register of the three units changes, except those of the port
+sequences below, whatever the gap.
+
+The steps of a subframe are counted below.
+
+==================================  ==========================================
+Steps                               Cause
+==================================  ==========================================
+4,096                               pixels taken
+5                                   corrector flush after the last pixel
+64                                  updater phantom row 64 (section 2.2)
+1                                   updater push of the last delta
+==================================  ==========================================
+
+The flush, phantom and push steps follow the last pixel in consecutive
+cycles. The updater's flush of row 63 then ends when its last write is
+granted, 78 cycles or less after the last pixel, within the 96 cycles of the
+``GAP`` rule. A pause in the pixel stream holds the pixels in flight until the
+next pixel. A frame abort clears every stage in its own cycle, and a pixel
+taken in that cycle enters as the first one of the next frame.
+
+Corrector
+~~~~~~~~~
+
+The corrector's five stages are input, two delay stages, multiply, and
+add with rounding. The gain and offset words of a group are read on port A
+when the group's first pixel is taken, as before, and arrive two cycles later
+at any rate. They are loaded into the next-word registers in that cycle. The
+current-word registers take them when the group's first pixel steps from the
+second stage into the third, which is two steps after the read. At one pixel
+a cycle that is the cycle in which the words arrive, and the current words
+are then loaded from the read data directly. The multiply stage picks the
+pixel's 16-bit fields from the current words by the two low column bits.
+
+The read-to-use timing is therefore met at every rate. The next group's read
+comes four steps after this one, after the current words have been loaded.
+The previous group's last pixel is multiplied in the step in which the
+current words are loaded, and uses the old ones.
+
+Updater line buffer
+~~~~~~~~~~~~~~~~~~~
+
+The line buffer is an addressed store of 128 words of 16 bits, the last 128
+pixels shifted in. A shift is a step with a pixel for the updater (a
+corrected pixel with ``CTRL.UPD`` set, or a phantom pixel). Each shift writes
+its pixel into the word at the write pointer and advances the pointer, and
+only that word's gate opens. With pixel (r+1, c) at the input, the
+neighbours of (r, c) are the pixels taken 63 (right), 64 (centre), 65 (left)
+and 128 (above) shifts earlier, which is what the earlier shift register held
+in its entries 62, 63, 64 and 127. Pixel (r+1, c) itself is the one below.
+
+Two read ports fetch the right and the above neighbour for the next shift,
+at the write pointer plus 66 and plus 1, and load them into tap registers at
+the shift. The centre and left taps are the right tap delayed by one and two
+shifts. A read port therefore has a whole cycle from the pointer registers
+through its 128-to-1 multiplexer to its tap register, and never reads the
+word being written. The edge rules of section 2.2 are applied to the taps as
+before: row 0 reads the centre for the pixel above, column 0 for the left
+pixel, column 63 for the right one, and the phantom row for the pixel below.
+
+The neighbour sums are registered in the shift that takes pixel (r+1, c). The
+delta is formed and put into its group slot in the updater's next step, which
+is the next shift or, after the phantom row, the push step. A group of four
+deltas waits in the wait register until its read is granted on port B.
+
+Port sequences
+~~~~~~~~~~~~~~
+
+Some registers change at fixed cycles after a step, set by the macros and by
+port B's grants, and are clocked from the port root. They are the corrector's
+read-in-flight bits and next-word registers, the updater's read-modify-write
+state, its wait flag and its flight register, and the interleaver's bank write
+requests and subframe 3 row count. At one pixel a cycle these cycles fall on
+steps. At lower rates they also fall between steps, where the port root alone
+passes a clock edge, to about 15 registers and four leaf gates.
 
 10 Floorplan
 ============
@@ -1086,13 +1184,39 @@ same, so with the idle share r of full-load power:
    P_half / P_full <= 0.82   when   r <= 0.257
 
 Half rate therefore passes whenever idle is at most about 25%, provided that a
-pixel costs the same at both rates. It does not quite: in run 011 the
-half-rate ratio was 81.7% against the 78.4% that its idle share of 10.9%
-gives. Most of the excess is in the clock network, because the front-end root
-gate passes about twice as many clock edges per pixel at half rate (run 012).
-With one level of gates and 10% of flops free-running, idle would be 27 to 42%
-of full load. The root gates and the limit of about 100 free-running flops
-bring the estimate to 7 to 11% (about 0.4 mW against 3.6 to 5.7 mW).
+pixel costs the same at both rates. In release 1.0 it did not: the half-rate
+ratio was 81.5% against the 78.0% that its idle share of 9.3% gives, because
+the front-end root gate passed 1.98 times as many clock edges per pixel at
+half rate as at full load, and the corrector's word gate 1.25 times (run 012).
+The corrector's pipeline moved in every cycle, so at half rate a pixel was
+somewhere in flight in every cycle and the root gate stayed open. The
+stepped front end (section 9.1) opens the step root only in steps, and
+leaves to the port root the cycle-timed registers, whose clock load is small.
+
+At full load the updater's line buffer took most of the front end's power in
+release 1.0. It was a shift register of 2,048 flops behind eight gates (32
+with their copies), all of which were clocked and most of which toggled at every pixel,
+where one 16-bit word is new. Its registers were 6.05 of 19.1 mW in run 012,
+and the clock buffers below its gates a large share of the 5.6 mW of clock
+network. The addressed store clocks 16 flops and 4 tap registers of 16 bits a
+pixel, and the corrector's word registers are loaded once a group instead of
+shifted at every pixel.
+
+Release 1.1 sets its own targets below, at the slow corner, measured by the
+power check on the final layout with the testbench's idle, half-rate and
+full-load runs.
+
+==========================================  ============  ============
+Figure                                      Release 1.0   Release 1.1
+==========================================  ============  ============
+Standard cells at full load                 18.87 mW      15.0 mW or less
+Half rate against full load                 81.5%         80% or less
+Idle against full load                      9.3%          15% or less
+==========================================  ============  ============
+
+With idle unchanged at about 1.75 mW, a full load of 13 mW puts idle at 13.5%
+of it, and half rate at 79.1% if a pixel costs the same at both rates. The
+80% target then leaves about one point for the port root and the flush.
 
 13.2 IR drop
 ------------
