@@ -162,24 +162,38 @@ module msr #(
     wire        core_ready;
 
     // ------------------------------------------------------------------------
-    // Front-end root clock gate
+    // Front-end root clock gates
     // ------------------------------------------------------------------------
-    wire cor_wake;
-    wire upd_wake;
-    wire ilv_wake;
-    wire front_wake;
+    // The step root runs in the front end's steps, the port root in the
+    // cycles that the macros and port B's grants set.
+    wire cor_step_wake;
+    wire upd_step_wake;
+    wire ilv_step_wake;
+    wire cor_port_wake;
+    wire upd_port_wake;
+    wire ilv_port_wake;
+    wire cor_busy;
+    wire upd_busy;
+    wire ilv_busy;
     wire front_clk;
-
-    assign front_wake = cor_wake | upd_wake | ilv_wake | pix_valid | frame_abort | ~core_rst_n;
+    wire port_clk;
+    wire stream_idle;
 
     msr_clock_gate u_front_gate (
         .clk         (clk),
-        .enable      (front_wake),
+        .enable      (cor_step_wake | upd_step_wake | ilv_step_wake),
         .test_enable (scan_en),
         .gated_clk   (front_clk)
     );
 
-    assign front_busy = cor_wake | upd_wake | ilv_wake;
+    msr_clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (cor_port_wake | upd_port_wake | ilv_port_wake),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    assign front_busy = cor_busy | upd_busy | ilv_busy;
 
     // ------------------------------------------------------------------------
     // Pixel input and tags
@@ -206,7 +220,8 @@ module msr #(
         .frame_abort (frame_abort),
         .sweep_abort (sweep_abort),
         .tag_error   (tag_error),
-        .wait_phase0 (wait_phase0)
+        .wait_phase0 (wait_phase0),
+        .stream_idle (stream_idle)
     );
 
     // ------------------------------------------------------------------------
@@ -214,6 +229,7 @@ module msr #(
     // ------------------------------------------------------------------------
     msr_corrector u_corrector (
         .clk          (front_clk),
+        .port_clk     (port_clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .pix_valid    (pix_valid),
@@ -223,6 +239,7 @@ module msr #(
         .pix_phase    (pix_phase),
         .pix_last     (pix_last),
         .frame_abort  (frame_abort),
+        .stream_idle  (stream_idle),
         .map_read     (cor_map_read),
         .map_addr     (cor_map_addr),
         .gain_rdata   (map_rdata[63:0]),
@@ -233,7 +250,9 @@ module msr #(
         .cor_col      (cor_col),
         .cor_phase    (cor_phase),
         .cor_last     (cor_last),
-        .wake         (cor_wake)
+        .step_wake    (cor_step_wake),
+        .port_wake    (cor_port_wake),
+        .busy         (cor_busy)
     );
 
     // ------------------------------------------------------------------------
@@ -241,6 +260,7 @@ module msr #(
     // ------------------------------------------------------------------------
     msr_updater u_updater (
         .clk          (front_clk),
+        .port_clk     (port_clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .cor_valid    (cor_valid),
@@ -249,6 +269,7 @@ module msr #(
         .cor_col      (cor_col),
         .cor_last     (cor_last),
         .frame_abort  (frame_abort),
+        .stream_idle  (stream_idle),
         .update_en    (update_en),
         .step         (step),
         .port_req     (upd_req),
@@ -260,7 +281,9 @@ module msr #(
         .hold_valid   (hold_valid),
         .hold_addr    (hold_addr),
         .flush_busy   (flush_busy),
-        .wake         (upd_wake)
+        .step_wake    (upd_step_wake),
+        .port_wake    (upd_port_wake),
+        .busy         (upd_busy)
     );
 
     // ------------------------------------------------------------------------
@@ -268,6 +291,7 @@ module msr #(
     // ------------------------------------------------------------------------
     msr_interleaver u_interleaver (
         .clk         (front_clk),
+        .port_clk    (port_clk),
         .rst_n       (core_rst_n),
         .scan_en     (scan_en),
         .cor_valid   (cor_valid),
@@ -282,7 +306,9 @@ module msr #(
         .bank_addr   (ilv_addr),
         .bank_wdata  (ilv_wdata),
         .rows3       (rows3),
-        .wake        (ilv_wake)
+        .step_wake   (ilv_step_wake),
+        .port_wake   (ilv_port_wake),
+        .busy        (ilv_busy)
     );
 
     // ------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module msr_corrector (
     input  wire        clk,
+    input  wire        port_clk,
     input  wire        rst_n,
     input  wire        scan_en,
 
@@ -13,6 +14,7 @@ module msr_corrector (
     input  wire [1:0]  pix_phase,
     input  wire        pix_last,
     input  wire        frame_abort,
+    input  wire        stream_idle,
 
     output wire        map_read,
     output wire [9:0]  map_addr,
@@ -26,7 +28,9 @@ module msr_corrector (
     output wire [1:0]  cor_phase,
     output wire        cor_last,
 
-    output wire        wake
+    output wire        step_wake,
+    output wire        port_wake,
+    output wire        busy
 );
 
     // ------------------------------------------------------------------------
@@ -36,107 +40,74 @@ module msr_corrector (
     assign map_addr = {pix_row, pix_col[5:2]};
 
     // ------------------------------------------------------------------------
-    // Pipeline control
+    // Steps
     // ------------------------------------------------------------------------
-    // An abort empties the pipeline, while the pixel at the input, which is
-    // then the first one of the next frame, is still taken.
+    // The stages move only when a pixel is taken, or to push out the last
+    // pixels of a subframe or those held through a pause, so that a pixel
+    // costs the same clock edges at half rate as at full rate.
+    reg draining;
     reg stage1_valid;
     reg stage2_valid;
     reg stage3_valid;
     reg stage4_valid;
     reg stage5_valid;
-    reg stage1_read;
-    reg stage2_read;
     reg stage1_last;
     reg stage2_last;
     reg stage3_last;
     reg stage4_last;
     reg stage5_last;
 
+    wire holding = stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid;
+    wire step    = pix_valid | draining | (stream_idle & holding);
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            draining     <= 1'b0;
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
             stage3_valid <= 1'b0;
             stage4_valid <= 1'b0;
             stage5_valid <= 1'b0;
-            stage1_read  <= 1'b0;
-            stage2_read  <= 1'b0;
             stage1_last  <= 1'b0;
             stage2_last  <= 1'b0;
             stage3_last  <= 1'b0;
             stage4_last  <= 1'b0;
             stage5_last  <= 1'b0;
-        end else begin
+        end else if (frame_abort) begin
+            // the pixel taken with the abort starts the next frame
+            draining     <= 1'b0;
             stage1_valid <= pix_valid;
-            stage2_valid <= stage1_valid & ~frame_abort;
-            stage3_valid <= stage2_valid & ~frame_abort;
-            stage4_valid <= stage3_valid & ~frame_abort;
-            stage5_valid <= stage4_valid & ~frame_abort;
-            stage1_read  <= map_read;
-            stage2_read  <= stage1_read & ~frame_abort;
+            stage2_valid <= 1'b0;
+            stage3_valid <= 1'b0;
+            stage4_valid <= 1'b0;
+            stage5_valid <= 1'b0;
+            stage1_last  <= 1'b0;
+            stage2_last  <= 1'b0;
+            stage3_last  <= 1'b0;
+            stage4_last  <= 1'b0;
+            stage5_last  <= 1'b0;
+        end else if (step) begin
+            if (pix_valid & pix_last) begin
+                draining <= 1'b1;
+            end else if (stage5_last) begin
+                draining <= 1'b0;
+            end
+
+            stage1_valid <= pix_valid;
+            stage2_valid <= stage1_valid;
+            stage3_valid <= stage2_valid;
+            stage4_valid <= stage3_valid;
+            stage5_valid <= stage4_valid;
             stage1_last  <= pix_valid & pix_last;
-            stage2_last  <= stage1_last & ~frame_abort;
-            stage3_last  <= stage2_last & ~frame_abort;
-            stage4_last  <= stage3_last & ~frame_abort;
-            stage5_last  <= stage4_last & ~frame_abort;
+            stage2_last  <= stage1_last;
+            stage3_last  <= stage2_last;
+            stage4_last  <= stage3_last;
+            stage5_last  <= stage4_last;
         end
     end
 
     // ------------------------------------------------------------------------
     // Leaf clock gates
-    // ------------------------------------------------------------------------
-    wire stage1_clk;
-    wire stage2_clk;
-    wire stage3_clk;
-    wire stage4_clk;
-    wire stage5_clk;
-    wire word_clk;
-
-    msr_clock_gate u_stage1_gate (
-        .clk         (clk),
-        .enable      (pix_valid | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (stage1_clk)
-    );
-
-    msr_clock_gate u_stage2_gate (
-        .clk         (clk),
-        .enable      (stage1_valid | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (stage2_clk)
-    );
-
-    msr_clock_gate u_stage3_gate (
-        .clk         (clk),
-        .enable      (stage2_valid | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (stage3_clk)
-    );
-
-    msr_clock_gate u_stage4_gate (
-        .clk         (clk),
-        .enable      (stage3_valid | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (stage4_clk)
-    );
-
-    msr_clock_gate u_stage5_gate (
-        .clk         (clk),
-        .enable      (stage4_valid | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (stage5_clk)
-    );
-
-    msr_clock_gate u_word_gate (
-        .clk         (clk),
-        .enable      (stage2_read | stage3_valid | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (word_clk)
-    );
-
-    // ------------------------------------------------------------------------
-    // Pixel and position pipeline
     // ------------------------------------------------------------------------
     reg [13:0] stage1_data;
     reg [5:0]  stage1_row;
@@ -157,6 +128,61 @@ module msr_corrector (
     reg [5:0]  stage5_col;
     reg [1:0]  stage5_phase;
 
+    wire current_load = step & stage2_valid & (stage2_col[1:0] == 2'd0) & ~frame_abort;
+
+    wire stage1_clk;
+    wire stage2_clk;
+    wire stage3_clk;
+    wire stage4_clk;
+    wire stage5_clk;
+    wire current_clk;
+    wire next_clk;
+
+    msr_clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (pix_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage1_clk)
+    );
+
+    msr_clock_gate u_stage2_gate (
+        .clk         (clk),
+        .enable      ((step & stage1_valid) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage2_clk)
+    );
+
+    msr_clock_gate u_stage3_gate (
+        .clk         (clk),
+        .enable      ((step & stage2_valid) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage3_clk)
+    );
+
+    msr_clock_gate u_stage4_gate (
+        .clk         (clk),
+        .enable      ((step & stage3_valid) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage4_clk)
+    );
+
+    msr_clock_gate u_stage5_gate (
+        .clk         (clk),
+        .enable      ((step & stage4_valid) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage5_clk)
+    );
+
+    msr_clock_gate u_current_gate (
+        .clk         (clk),
+        .enable      (current_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (current_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Pixel and position pipeline
+    // ------------------------------------------------------------------------
     always @(posedge stage1_clk) begin
         stage1_data  <= pix_data;
         stage1_row   <= pix_row;
@@ -191,22 +217,49 @@ module msr_corrector (
     end
 
     // ------------------------------------------------------------------------
+    // Reads in flight
+    // ------------------------------------------------------------------------
+    // The read data arrive two cycles after the read at any pixel rate, so
+    // these registers count cycles and run from the port clock.
+    reg read1;
+    reg read2;
+
+    always @(posedge port_clk) begin
+        if (!rst_n) begin
+            read1 <= 1'b0;
+            read2 <= 1'b0;
+        end else begin
+            read1 <= map_read;
+            read2 <= read1 & ~frame_abort;
+        end
+    end
+
+    msr_clock_gate u_next_gate (
+        .clk         (port_clk),
+        .enable      (read2 | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (next_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Gain and offset words
     // ------------------------------------------------------------------------
-    // The words are loaded from the capture registers two cycles after the
-    // read and shifted down one pixel for every pixel that uses them, so the
-    // multiplier always takes bits 15:0 and needs no select in front of it.
+    // The next words take the read data as they arrive. The current words
+    // take them when the group's first pixel steps into the third stage,
+    // straight from the read data when that is the cycle of arrival.
+    reg [63:0] gain_next;
+    reg [63:0] offset_next;
     reg [63:0] gain_word;
     reg [63:0] offset_word;
 
-    always @(posedge word_clk) begin
-        if (stage2_read) begin
-            gain_word   <= gain_rdata;
-            offset_word <= offset_rdata;
-        end else begin
-            gain_word   <= {16'd0, gain_word[63:16]};
-            offset_word <= {16'd0, offset_word[63:16]};
-        end
+    always @(posedge next_clk) begin
+        gain_next   <= gain_rdata;
+        offset_next <= offset_rdata;
+    end
+
+    always @(posedge current_clk) begin
+        gain_word   <= read2 ? gain_rdata : gain_next;
+        offset_word <= read2 ? offset_rdata : offset_next;
     end
 
     // ------------------------------------------------------------------------
@@ -214,14 +267,17 @@ module msr_corrector (
     // ------------------------------------------------------------------------
     // The 16 x 14 product is split on the raw code into two 16 x 7 halves,
     // which are added back in the next stage, to keep the stage short.
+    wire [15:0] gain_field   = gain_word[16*stage3_col[1:0] +: 16];
+    wire [15:0] offset_value = offset_word[16*stage3_col[1:0] +: 16];
+
     reg [22:0] product_high;
     reg [22:0] product_low;
     reg [15:0] offset_field;
 
     always @(posedge stage4_clk) begin
-        product_high <= gain_word[15:0] * stage3_data[13:7];
-        product_low  <= gain_word[15:0] * stage3_data[6:0];
-        offset_field <= offset_word[15:0];
+        product_high <= gain_field * stage3_data[13:7];
+        product_low  <= gain_field * stage3_data[6:0];
+        offset_field <= offset_value;
     end
 
     // ------------------------------------------------------------------------
@@ -246,14 +302,16 @@ module msr_corrector (
     // ------------------------------------------------------------------------
     // Outputs
     // ------------------------------------------------------------------------
-    assign cor_valid = stage5_valid & ~frame_abort;
-    assign cor_last  = stage5_last & ~frame_abort;
+    assign cor_valid = step & stage5_valid & ~frame_abort;
+    assign cor_last  = step & stage5_last & ~frame_abort;
     assign cor_data  = corrected;
     assign cor_row   = stage5_row;
     assign cor_col   = stage5_col;
     assign cor_phase = stage5_phase;
 
-    assign wake = pix_valid | frame_abort | ~rst_n |
-                  stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid;
+    assign step_wake = step | frame_abort | ~rst_n;
+    assign port_wake = map_read | read1 | read2 | ~rst_n;
+    assign busy      = pix_valid | draining | read1 | read2 |
+                       stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid;
 
 endmodule

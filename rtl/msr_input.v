@@ -26,7 +26,8 @@ module msr_input (
     output reg         frame_abort,
     output reg         sweep_abort,
     output reg  [5:0]  tag_error,
-    output wire        wait_phase0
+    output wire        wait_phase0,
+    output wire        stream_idle
 );
 
     // ------------------------------------------------------------------------
@@ -168,6 +169,24 @@ module msr_input (
     always @(posedge clk) begin
         pix_data <= in_data_q;
     end
+
+    // ------------------------------------------------------------------------
+    // Pause detection
+    // ------------------------------------------------------------------------
+    // The front end moves only with pixels. After 16 cycles without one it
+    // pushes out what it holds, so that every pixel is done within a fixed
+    // time of being taken, however long the stream pauses.
+    reg [4:0] idle_count;
+
+    always @(posedge clk) begin
+        if (!rst_n | accept) begin
+            idle_count <= 5'd0;
+        end else if (!idle_count[4]) begin
+            idle_count <= idle_count + 5'd1;
+        end
+    end
+
+    assign stream_idle = idle_count[4];
 
     assign wait_phase0 = waiting;
 

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module msr_interleaver (
     input  wire        clk,
+    input  wire        port_clk,
     input  wire        rst_n,
     input  wire        scan_en,
 
@@ -20,7 +21,9 @@ module msr_interleaver (
     output wire [63:0] bank_wdata,
     output reg  [6:0]  rows3,
 
-    output wire        wake
+    output wire        step_wake,
+    output wire        port_wake,
+    output wire        busy
 );
 
     // ------------------------------------------------------------------------
@@ -97,10 +100,11 @@ module msr_interleaver (
     // ------------------------------------------------------------------------
     // A write still pending when the frame is aborted goes ahead. It lands in
     // the bank of the aborted subframe, which the next frame overwrites before
-    // any lane reads it.
+    // any lane reads it. The requests last one cycle at any pixel rate, so
+    // they run from the port clock.
     wire row_written = bank_write[3] & (bank_addr[3:0] == 4'd15);
 
-    always @(posedge clk) begin
+    always @(posedge port_clk) begin
         if (!rst_n) begin
             bank_write <= 4'd0;
             rows3      <= 7'd0;
@@ -118,6 +122,8 @@ module msr_interleaver (
         end
     end
 
-    assign wake = cor_valid | (|bank_write) | frame_start | frame_abort | ~rst_n;
+    assign step_wake = cor_valid | ~rst_n;
+    assign port_wake = word_done | (|bank_write) | frame_start | frame_abort | ~rst_n;
+    assign busy      = cor_valid | (|bank_write);
 
 endmodule

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module msr_updater (
     input  wire        clk,
+    input  wire        port_clk,
     input  wire        rst_n,
     input  wire        scan_en,
 
@@ -12,6 +13,7 @@ module msr_updater (
     input  wire [5:0]  cor_col,
     input  wire        cor_last,
     input  wire        frame_abort,
+    input  wire        stream_idle,
     input  wire        update_en,
     input  wire [3:0]  step,
 
@@ -26,7 +28,9 @@ module msr_updater (
     output wire [9:0]  hold_addr,
     output wire        flush_busy,
 
-    output wire        wake
+    output wire        step_wake,
+    output wire        port_wake,
+    output wire        busy
 );
 
     localparam IDLE   = 2'd0;
@@ -34,21 +38,28 @@ module msr_updater (
     localparam READ2  = 2'd2;
     localparam WRITE  = 2'd3;
 
+    reg [1:0] state;
+    reg       wait_valid;
+    reg       stage1_valid;
+
     // ------------------------------------------------------------------------
     // Row 63 pass
     // ------------------------------------------------------------------------
     // After the last pixel, 64 phantom pixels of a row 64 are shifted in, so
     // that row 63 is updated by the same datapath with itself as the row
-    // below.
+    // below. Deltas are formed one step after their sums, so a push step
+    // forms the last one, at the end of the flush and after a pause.
     reg       flushing;
     reg [6:0] phantom_count;
 
     wire phantom = flushing & update_en & ~phantom_count[6];
+    wire push    = (flushing | stream_idle) & stage1_valid & ~phantom;
 
     // ------------------------------------------------------------------------
     // Incoming pixel
     // ------------------------------------------------------------------------
     wire       shift      = (cor_valid & update_en) | phantom;
+    wire       advance    = shift | push;
     wire       delta_make = phantom | (cor_valid & update_en & (cor_row != 6'd0));
     wire [5:0] col        = phantom ? phantom_count[5:0] : cor_col;
     wire [5:0] row        = phantom ? 6'd63 : cor_row - 6'd1;
@@ -56,51 +67,106 @@ module msr_updater (
     // ------------------------------------------------------------------------
     // Line buffer
     // ------------------------------------------------------------------------
-    // Entry k holds the pixel taken k + 1 shifts ago, so with pixel (r+1, c)
-    // at the input, entry 63 is (r, c) and entry 127 is (r-1, c).
-    wire [2047:0] line;
+    // 128 words written in turn, one word and one gate a shift. With pixel
+    // n at the input, word n-63 is the right neighbour, n-64 the centre,
+    // n-65 the left one and n-128 the one above. The right and upper words
+    // are read a shift ahead into tap registers, so each read port has a
+    // whole cycle, and the centre and left taps follow the right one.
+    reg [6:0] write_pointer;
+    reg [6:0] right_pointer;
+    reg [6:0] above_pointer;
 
-    genvar segment;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 7'd0;
+            right_pointer <= 7'd66;
+            above_pointer <= 7'd1;
+        end else if (shift) begin
+            write_pointer <= write_pointer + 7'd1;
+            right_pointer <= right_pointer + 7'd1;
+            above_pointer <= above_pointer + 7'd1;
+        end
+    end
+
+    wire [2047:0] store;
+
+    genvar word;
     generate
-        for (segment = 0; segment < 8; segment = segment + 1) begin : line_segment
-            wire        segment_clk;
-            wire [15:0] segment_in;
-            reg  [255:0] store;
+        for (word = 0; word < 128; word = word + 1) begin : line_word
+            wire       word_clk;
+            reg [15:0] value;
 
             msr_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (shift | ~rst_n),
+                .enable      (shift & (write_pointer == word)),
                 .test_enable (scan_en),
-                .gated_clk   (segment_clk)
+                .gated_clk   (word_clk)
             );
 
-            if (segment == 0) begin : head
-                assign segment_in = cor_data;
-            end else begin : chain
-                assign segment_in = line[256*segment-1 -: 16];
+            always @(posedge word_clk) begin
+                value <= cor_data;
             end
 
-            always @(posedge segment_clk) begin
-                store <= {store[239:0], segment_in};
-            end
-
-            assign line[256*segment +: 256] = store;
+            assign store[16*word +: 16] = value;
         end
     endgenerate
+
+    // The widest level of each read port takes the slowest pointer bit, so
+    // that a shift toggles few selects.
+    function [15:0] line_read(input [2047:0] words, input [6:0] pointer);
+        reg [1023:0] level6;
+        reg [511:0]  level5;
+        reg [255:0]  level4;
+        reg [127:0]  level3;
+        reg [63:0]   level2;
+        reg [31:0]   level1;
+        begin
+            level6    = pointer[6] ? words[2047:1024] : words[1023:0];
+            level5    = pointer[5] ? level6[1023:512] : level6[511:0];
+            level4    = pointer[4] ? level5[511:256]  : level5[255:0];
+            level3    = pointer[3] ? level4[255:128]  : level4[127:0];
+            level2    = pointer[2] ? level3[127:64]   : level3[63:0];
+            level1    = pointer[1] ? level2[63:32]    : level2[31:0];
+            line_read = pointer[0] ? level1[31:16]    : level1[15:0];
+        end
+    endfunction
+
+    wire [15:0] right_word = line_read(store, right_pointer);
+    wire [15:0] above_word = line_read(store, above_pointer);
+
+    reg [15:0] tap_right;
+    reg [15:0] tap_center;
+    reg [15:0] tap_left;
+    reg [15:0] tap_above;
+
+    wire tap_clk;
+
+    msr_clock_gate u_tap_gate (
+        .clk         (clk),
+        .enable      (shift | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tap_clk)
+    );
+
+    always @(posedge tap_clk) begin
+        tap_right  <= right_word;
+        tap_center <= tap_right;
+        tap_left   <= tap_center;
+        tap_above  <= above_word;
+    end
 
     // ------------------------------------------------------------------------
     // Neighbour taps, edges replicated
     // ------------------------------------------------------------------------
-    wire [15:0] center = line[63*16 +: 16];
-    wire [15:0] up     = (row == 6'd0)  ? center : line[127*16 +: 16];
-    wire [15:0] left   = (col == 6'd0)  ? center : line[64*16 +: 16];
-    wire [15:0] right  = (col == 6'd63) ? center : line[62*16 +: 16];
+    wire [15:0] center = tap_center;
+    wire [15:0] up     = (row == 6'd0)  ? center : tap_above;
+    wire [15:0] left   = (col == 6'd0)  ? center : tap_left;
+    wire [15:0] right  = (col == 6'd63) ? center : tap_right;
     wire [15:0] down   = phantom ? center : cor_data;
 
     // ------------------------------------------------------------------------
     // Stage 1: neighbour sums
     // ------------------------------------------------------------------------
-    reg        stage1_valid;
     reg [16:0] vertical_sum;
     reg [16:0] horizontal_sum;
     reg [15:0] center_value;
@@ -125,7 +191,7 @@ module msr_updater (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: delta and group forming
+    // Stage 2: delta and group forming, in the next step
     // ------------------------------------------------------------------------
     wire signed [18:0] excess = $signed({1'b0, center_value, 2'b00}) -
                                 $signed({2'b00, vertical_sum}) -
@@ -134,11 +200,11 @@ module msr_updater (
     wire        [16:0] delta   = shifted[16:0];
 
     wire [2:0] slot_load;
-    wire       group_done = stage1_valid & (stage1_slot == 2'd3) & ~frame_abort;
+    wire       group_done = advance & stage1_valid & (stage1_slot == 2'd3) & ~frame_abort;
 
-    assign slot_load[0] = stage1_valid & (stage1_slot == 2'd0);
-    assign slot_load[1] = stage1_valid & (stage1_slot == 2'd1);
-    assign slot_load[2] = stage1_valid & (stage1_slot == 2'd2);
+    assign slot_load[0] = advance & stage1_valid & (stage1_slot == 2'd0);
+    assign slot_load[1] = advance & stage1_valid & (stage1_slot == 2'd1);
+    assign slot_load[2] = advance & stage1_valid & (stage1_slot == 2'd2);
 
     reg [16:0] forming0;
     reg [16:0] forming1;
@@ -184,7 +250,6 @@ module msr_updater (
     // ------------------------------------------------------------------------
     // Waiting group
     // ------------------------------------------------------------------------
-    reg        wait_valid;
     reg [67:0] wait_delta;
     reg [9:0]  wait_addr;
 
@@ -205,8 +270,6 @@ module msr_updater (
     // ------------------------------------------------------------------------
     // Read-modify-write on port B
     // ------------------------------------------------------------------------
-    reg [1:0] state;
-
     wire read_request = (state == IDLE) & wait_valid;
     wire read_grant   = read_request & port_gnt;
     wire write_grant  = (state == WRITE) & port_gnt;
@@ -219,7 +282,7 @@ module msr_updater (
     wire flight_clk;
 
     msr_clock_gate u_flight_gate (
-        .clk         (clk),
+        .clk         (port_clk),
         .enable      (read_grant | (state == READ2) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (flight_clk)
@@ -261,19 +324,44 @@ module msr_updater (
     // ------------------------------------------------------------------------
     // Control
     // ------------------------------------------------------------------------
-    wire flush_done = (phantom_count[6] | ~update_en) & ~stage1_valid & ~wait_valid &
-                      ((state == IDLE) | write_grant);
+    // The flush ends in the cycle after the last write is granted, so that
+    // its end depends on registers only.
+    wire flush_done = (phantom_count[6] | ~update_en) & ~stage1_valid & ~wait_valid & (state == IDLE);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            state         <= IDLE;
-            wait_valid    <= 1'b0;
             stage1_valid  <= 1'b0;
             flushing      <= 1'b0;
             phantom_count <= 7'd0;
         end else begin
-            stage1_valid <= delta_make & ~frame_abort;
+            if (frame_abort) begin
+                stage1_valid <= 1'b0;
+            end else if (advance) begin
+                stage1_valid <= delta_make;
+            end
 
+            if (frame_abort) begin
+                flushing <= 1'b0;
+            end else if (cor_last) begin
+                flushing <= 1'b1;
+            end else if (flush_done) begin
+                flushing <= 1'b0;
+            end
+
+            if (cor_last) begin
+                phantom_count <= 7'd0;
+            end else if (phantom) begin
+                phantom_count <= phantom_count + 7'd1;
+            end
+        end
+    end
+
+    // read-modify-write sequence, timed by the port's grants
+    always @(posedge port_clk) begin
+        if (!rst_n) begin
+            state      <= IDLE;
+            wait_valid <= 1'b0;
+        end else begin
             if (frame_abort) begin
                 wait_valid <= 1'b0;
             end else if (group_done) begin
@@ -306,26 +394,14 @@ module msr_updater (
                     end
                 endcase
             end
-
-            if (frame_abort) begin
-                flushing <= 1'b0;
-            end else if (cor_last) begin
-                flushing <= 1'b1;
-            end else if (flush_done) begin
-                flushing <= 1'b0;
-            end
-
-            if (cor_last) begin
-                phantom_count <= 7'd0;
-            end else if (phantom) begin
-                phantom_count <= phantom_count + 7'd1;
-            end
         end
     end
 
     assign flush_busy = flushing;
 
-    assign wake = cor_valid | stage1_valid | wait_valid | (state != IDLE) | flushing |
-                  frame_abort | ~rst_n;
+    assign step_wake = advance | cor_last | (flushing & flush_done) | frame_abort | ~rst_n;
+    assign port_wake = group_done | wait_valid | (state != IDLE) | frame_abort | ~rst_n;
+    assign busy      = cor_valid | stage1_valid | wait_valid | (state != IDLE) | flushing;
 
 endmodule
+
