@@ -520,6 +520,36 @@ proc repeat_far_loads {} {
 }
 repeat_far_loads
 
+# ============================================================================
+# Gate outputs
+# ============================================================================
+# The clock gate has a single weak drive, about 29 ps for each fF on its
+# output (run 018's deconvolution window gate: 0.42 ns into 11 fF, 0.22 ns
+# into 4 fF), and the tree builder puts a gate's first buffer at the centre
+# of its loads. A gate's only tree buffer that stands more than gate_reach um
+# away moves beside the gate, so that the buffer drives the long wire.
+set gate_reach 15.0
+
+proc pull_gate_buffers {} {
+    global gate_reach
+    set moved 0
+    foreach gate [instances_of sg13g2_slgcp_1] {
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads [loads_of $net]
+        if {[llength $loads] != 1} continue
+        set buffer [[lindex $loads 0] getInst]
+        if {![string match clk* [$buffer getName]] || [[$buffer getMaster] getName] ni {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} continue
+        lassign [$gate getLocation] gate_x gate_y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        if {[um [expr {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)}]] <= $gate_reach} continue
+        $buffer setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+        incr moved
+    }
+    utl::info FLW 48 "$moved gate output buffers moved beside their gates"
+}
+pull_gate_buffers
+
 detailed_placement
 estimate_parasitics -placement
 

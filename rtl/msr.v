@@ -164,7 +164,7 @@ module msr #(
     // ------------------------------------------------------------------------
     // Front-end root clock gates
     // ------------------------------------------------------------------------
-    // The step root runs in the front end's steps, the port root in the
+    // The step root runs in the front end's steps, the port gate in the
     // cycles that the macros and port B's grants set.
     wire cor_step_wake;
     wire upd_step_wake;
@@ -228,6 +228,7 @@ module msr #(
     // Corrector
     // ------------------------------------------------------------------------
     msr_corrector u_corrector (
+        .core_clk     (clk),
         .clk          (front_clk),
         .port_clk     (port_clk),
         .rst_n        (core_rst_n),
@@ -259,6 +260,7 @@ module msr #(
     // Scene-based offset updater
     // ------------------------------------------------------------------------
     msr_updater u_updater (
+        .core_clk     (clk),
         .clk          (front_clk),
         .port_clk     (port_clk),
         .rst_n        (core_rst_n),

@@ -2,6 +2,7 @@
 // msr_corrector.v : per-pixel gain and offset correction
 // ----------------------------------------------------------------------------
 module msr_corrector (
+    input  wire        core_clk,
     input  wire        clk,
     input  wire        port_clk,
     input  wire        rst_n,
@@ -234,8 +235,10 @@ module msr_corrector (
         end
     end
 
+    // The next words hang from the core clock, so that their registers are
+    // not a gate level later than the rest.
     msr_clock_gate u_next_gate (
-        .clk         (port_clk),
+        .clk         (core_clk),
         .enable      (read2 | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (next_clk)

@@ -2,6 +2,7 @@
 // msr_updater.v : scene-based offset update
 // ----------------------------------------------------------------------------
 module msr_updater (
+    input  wire        core_clk,
     input  wire        clk,
     input  wire        port_clk,
     input  wire        rst_n,
@@ -72,6 +73,10 @@ module msr_updater (
     // n-65 the left one and n-128 the one above. The right and upper words
     // are read a shift ahead into tap registers, so each read port has a
     // whole cycle, and the centre and left taps follow the right one.
+    // A word's gate is enabled by the write pointer alone. The word at the
+    // pointer has already been read into the upper tap, so a step without
+    // a shift may write it, and the step signal's fan-out then switches no
+    // enable in the gaps between pixels.
     reg [6:0] write_pointer;
     reg [6:0] right_pointer;
     reg [6:0] above_pointer;
@@ -98,7 +103,7 @@ module msr_updater (
 
             msr_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (shift & (write_pointer == word)),
+                .enable      (write_pointer == word),
                 .test_enable (scan_en),
                 .gated_clk   (word_clk)
             );
@@ -282,7 +287,7 @@ module msr_updater (
     wire flight_clk;
 
     msr_clock_gate u_flight_gate (
-        .clk         (port_clk),
+        .clk         (core_clk),
         .enable      (read_grant | (state == READ2) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (flight_clk)
