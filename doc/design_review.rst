@@ -327,3 +327,151 @@ named are in the run records.
        macro pin still over the ratio (run 014).
      - sign-off ``antenna``, run 016
      - passing
+
+5 Review of the release 1.1 change
+==================================
+
+The change of release 1.1 (the stepped front end, the addressed line
+buffer and the gates of section 9.1) was written into the specification
+first and reviewed against the requirements and the specification alone,
+with no RTL. The review worked the cases below through the new line buffer
+and gates cycle by cycle: row 0 and the column edges, the phantom row, a
+frame abort and a core reset mid-row, back-to-back subframes, half rate
+with one-cycle gaps, the offset map's port schedule, scan shift, and the
+read taps' timing at 9.71 ns. The scan shift case had no finding. Every
+other finding is listed below with its fix and the test or run that covers
+it. Testbench runs are those of the locked testbench, which all pass in the
+sign-off bench check of run 020.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 16 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The port root's enable named states, not the cycles that start
+       them. A root built from that list stays closed in the cycle of an
+       isolated group's map read at half rate, so the read-in-flight bit
+       is never set and the group is corrected with old words.
+     - serious
+     - The roots' enables are the OR of the units' ``step_wake`` and
+       ``port_wake`` outputs, which are also high in the cycle that starts
+       a sequence (section 6.4).
+     - ``+test=half``, ``+test=slow``, ``+test=random``, frames checked
+       against the model
+     - passing
+   * - 2
+     - "Exactly the cycles" was claimed of every gate, which the
+       deconvolution root and the BIST clock do not meet.
+     - minor
+     - Every enable covers each cycle with new data, and only the step
+       root, its leaf gates and the port gate cover no other (section 6.4).
+     - text
+     - closed
+   * - 3
+     - ``busy`` read literally includes the line buffer, which always
+       holds pixels, so BIST entry would never see the front end idle.
+     - serious
+     - ``busy`` covers only valid pixels and deltas in stages and unfinished
+       reads, updates and writes (section 9).
+     - ``+test=bist``, ``+test=bist_reset``
+     - passing
+   * - 4
+     - The read-modify-write and the flight register were not specified.
+       The updater's word is in the capture register in one cycle only, and
+       a window read one cycle later replaces it.
+     - minor
+     - The sequence is tabled, and the flight register takes the new word in
+       exactly the cycle two after the read grant (section 9.1). The RTL is
+       unchanged from release 1.0 there.
+     - ``+test=apb``, offset map checked against the model
+     - passing
+   * - 5
+     - What a frame abort clears was not listed. If the updater's sums or
+       group slot outlived an abort, an old delta would enter the new
+       frame.
+     - serious
+     - The abort clears every valid flag, the flush, the wait flag and the
+       sequence, and keeps only data that no later step reads before it is
+       written (section 9.1).
+     - ``+test=tags``, ``+test=limits``, ``+test=reset``, offset map
+       checked against the model
+     - passing
+   * - 6
+     - Registers without reset were not listed, and an unreset write
+       pointer would drive X onto every word gate enable.
+     - minor
+     - The pointers are reset, and the data registers without reset are
+       listed (section 6.2).
+     - sign-off ``gatesim``, own four-state check
+     - passing
+   * - 7
+     - The write pointer convention, where the edge rules apply and what a
+       phantom shift writes were not stated. Applied to a tap, the column
+       63 rule would corrupt the next row's centre.
+     - minor
+     - W, the read addresses W + 66 and W + 1 and their reset values are
+       given, the edge rules select sum operands and never change a tap, and
+       a phantom shift writes a word that no update reads (section 9.1).
+     - ``+test=workload``, offset map checked against the model
+     - passing
+   * - 8
+     - The flush length of 78 cycles was not derived.
+     - minor
+     - The row 63 timeline is given: ``flush_busy`` falls 76 cycles after
+       the last pixel, 20 inside the ``GAP`` rule (section 9.1).
+     - ``+test=tags`` (``GAP`` predicted at 96 cycles)
+     - passing
+   * - 9
+     - The current-word bypass was tied to one pixel a cycle, but it is
+       needed whenever the two steps after a read fall in consecutive
+       cycles.
+     - serious
+     - The bypass is taken whenever the load falls in the cycle of arrival,
+       at any rate (section 9.1).
+     - ``+test=random``, ``+test=slow``, ``+test=pause``
+     - passing
+   * - 10
+     - ``CTRL.UPD`` = 0 was not covered by the flush text.
+     - minor
+     - With ``CTRL.UPD`` low there are no phantom or push steps and the flush
+       ends 7 cycles after the last pixel (section 9.1).
+     - ``+test=apb`` (its case's third configuration has the update off)
+     - passing
+   * - 11
+     - Equal edges per pixel were claimed for every gate, where the port
+       root passes about twice as many edges per pixel at half rate.
+     - minor
+     - The rule is stated for the step root and its gates, and the port
+       gate's edges and its 16 flops are given (sections 9.1 and 13.1).
+     - ``scripts/gate_edges.py`` on the power check of run 020
+     - passing
+   * - 12
+     - Two limits for half rate (82% and 80%), and no floor on full load
+       for the idle share.
+     - minor
+     - 82% stays the sign-off limit and 80% the release's own target, and
+       the floor is given (section 13.1).
+     - sign-off ``power``, run 020
+     - passing
+   * - 13
+     - The tap read path and the word gate enables had no budget rows, and
+       the new gates' effect on the insertion delay was not stated.
+     - minor
+     - Budget rows are added (section 11.2). The insertion delay is reported
+       in the run records.
+     - sign-off ``slack``, own clock tree check, run 020
+     - passing
+   * - 14
+     - The size, floorplan and full-load estimates were not updated for the
+       read ports' multiplexers.
+     - minor
+     - The outline is kept, and the size and power figures of the final
+       layout are given (sections 12 and 13.1).
+     - ``scripts/cell_count.tcl`` and the power check, run 020
+     - passing

@@ -366,8 +366,9 @@ a two-flop synchronizer and released on its own clock. The logic behind it
 uses the synchronized reset synchronously, and every clock gate in front of
 flops with a reset is enabled while that reset is active. Pure data registers
 that are always loaded before a reset valid flag lets them be used (the
-capture registers, the held APB request and the lane data pipeline) may go
-without reset.
+capture registers, the held APB request, the lane data pipeline, and the
+front end's pixel stages, line buffer words, taps and map word registers) may
+go without reset. The line buffer's pointers are reset.
 
 A core reset (``rst_n``) clears the input, the pipeline, the lanes and the
 register file, and leaves the maps as they are. Pixels are dropped during it.
@@ -459,17 +460,19 @@ Gate                   Clock and place                   Enable
 =====================  ================================  ===========================================
 Front-end step root    ``clk``, ``u_front_gate`` in      a front-end step (section 9.1), a frame
                        the top level                     abort, the end of the row 63 flush, reset
-Front-end port root    ``clk``, ``u_port_gate`` in the   a map read in flight, an offset update
+Front-end port gate    ``clk``, ``u_port_gate`` in the   a map read in flight, an offset update
                        top level                         queued or in its read-modify-write, a
                                                          phase bank write, a frame start or abort,
                                                          reset
+Next words, flight     ``clk``, in the corrector and     the arrival of a map read, an offset
+                       the updater                       read grant and its read 2 cycle, reset
 Deconvolution root     ``clk``, at the input of          drain busy, a stop of the lanes, the clear
                        ``msr_deconv``                    of a finished sweep, reset
 Register file root     ``clk``, at the input of          an APB access, a window access, an
                        ``msr_regfile``                   acknowledge to clear, a status event, reset
 Leaf gates             below a root gate, one per        the group's own load enable, or reset
                        register group with an enable
-Line buffer words      below the step root, one per      a step that writes that word
+Line buffer words      below the step root, one per      the write pointer at that word
                        word of the updater's line
                        buffer (128)
 Macro clock            ``clk``, one per ``msr_sram``     a request on any port of that macro
@@ -478,9 +481,20 @@ Capture clock          ``clk``, one per ``msr_sram``     a read started in the p
 BIST clock             ``pclk``, in ``msr_bist``         ``bist_en``, test enable tied low
 =====================  ================================  ===========================================
 
-Each enable is high in exactly the cycles in which a register behind the
-gate takes new data. The line buffer words have no reset and so no reset
-term. A root gate runs only while its group has work and stands where a
+Every enable is high in each cycle in which a register behind the gate
+takes new data. The step root, its leaf gates and the port gate are high in
+no other cycle, apart from reset. The step root's enable is the OR of the
+three units' ``step_wake`` outputs, and the port gate's the OR of their
+``port_wake`` outputs, which are also high in the cycle that starts a
+sequence (a map read, a group entering the wait register, a phase bank word
+completed). A line buffer word's gate is enabled while the write pointer is
+at that word, and passes the step root's edges. The word at the pointer has
+already been read into the upper tap, so a step without a shift (a push or
+a corrector flush step) may write it, and the step signal's fan-out then
+switches no enable between pixels. The line buffer words have no reset and
+so no reset term. The port gate and the next-word and flight gates hang from
+``clk`` directly, so that their registers are no later in the tree than the
+rest. A root gate runs only while its group has work and stands where a
 distribution buffer would be. At least 90% of core flops are gated. The
 free-running ones are kept to about 100, namely the input register, the
 synchronizers, the BIST sequencer and the root gates' enable logic. Operand
@@ -823,22 +837,27 @@ between units are these.
 - Port C requests from ``msr_regfile`` are held until ``win_gnt``, and the
   read word is valid in ``map_rdata`` when ``win_rvalid`` is high.
 - Each front-end unit has a ``step_wake`` and a ``port_wake`` output. Each is
-  high in exactly the cycles in which a register of that unit behind the
-  step root or the port root takes new data, the cycle of a synchronous
-  reset included. ``busy`` is high while the unit holds a pixel, a delta or a
-  request, and feeds the BIST entry's idle test (section 8.2).
+  high in every cycle in which a register of that unit behind the step root
+  or the port gate takes new data, the cycle of a synchronous reset
+  included. ``step_wake`` is high in no other cycle, and ``port_wake`` also
+  while an offset update waits for its read grant. ``busy`` is high while a stage of the unit holds a valid
+  pixel or delta, or a map read, an offset update or a phase bank write is
+  unfinished. The line buffer, the taps and the map word registers do not
+  set it. ``front_busy``, the OR of the three, is the front end's part of the
+  BIST entry's idle test (section 8.2).
 
 9.1 Front-end pipeline
 ----------------------
 
 The corrector, the updater and the interleaver move in steps rather than in
-cycles, so that a pixel costs the same clock edges at any pixel rate. A step
-is a cycle in which a pixel is taken, or one of the flush steps that push the
-last pixels of a subframe out. In a step every stage that holds a pixel hands
-it to the next one, and the pixel leaving the corrector's fifth stage goes to
-the updater and the interleaver in the same cycle (``cor_valid``). Between
-steps no register of the three units changes, except those of the port
-sequences below, whatever the gap.
+cycles, so that a pixel costs the same clock edges at half rate as at full
+load. A step is a cycle with ``pix_valid`` high (an accepted pixel), or one
+of the flush, phantom and push steps below. In a step every stage that holds
+a pixel hands it to the next one, and the pixel leaving the corrector's
+fifth stage goes to the updater and the interleaver in the same cycle
+(``cor_valid``). Outside steps the registers behind the step root change
+only on a frame abort, at the end of the row 63 flush and in reset. The
+registers of the port sequences below are the exception.
 
 The steps of a subframe are counted below.
 
@@ -852,11 +871,32 @@ Steps                               Cause
 ==================================  ==========================================
 
 The flush, phantom and push steps follow the last pixel in consecutive
-cycles. The updater's flush of row 63 then ends when its last write is
-granted, 78 cycles or less after the last pixel, within the 96 cycles of the
-``GAP`` rule. A pause in the pixel stream holds the pixels in flight until the
-next pixel. A frame abort clears every stage in its own cycle, and a pixel
-taken in that cycle enters as the first one of the next frame.
+cycles. With the last pixel in cycle L (``pix_valid``), it leaves the
+corrector in L+5, the phantom steps take L+6 to L+69, and the push in L+70
+puts the last group (row 63, columns 60 to 63) into the wait register. Its
+read is granted in L+71, its word is taken in L+73 and its write is granted
+in L+74, since port A is idle after the subframe. ``flush_busy`` falls in
+L+76, the cycle after the sequence has returned to idle. A monitor on
+``flush_busy`` bound into the RTL simulation of the workload, half-rate,
+slow and tags runs, which is not kept in the project, saw it fall at most 76
+cycles after the last pixel of a subframe. That is 20 cycles inside the 96 of the ``GAP``
+rule. With ``CTRL.UPD`` low there are no phantom or push steps and
+``flush_busy`` falls in L+7.
+
+A pause in the pixel stream holds the pixels in flight for 16 cycles. The
+input unit then raises ``stream_idle``, and the corrector and the updater
+take steps until they hold no pixel or delta, so that every offset update is
+written within about 26 cycles of the pixel that completes it, whatever
+follows. At half rate the one-cycle gaps never reach 16 cycles.
+
+A frame abort clears, in its own cycle, the corrector's valid flags and its
+flush flag, the updater's sum and group valid flags, its wait flag, its
+read-modify-write sequence and its flush, and the corrector's and the
+interleaver's reads in flight except a phase bank write already issued
+(section 5.3). The pixel data, the line buffer, its pointers and taps and the
+map word registers are kept, and no later step uses them before they are
+written again. A pixel taken in the abort cycle enters the first stage as the
+first pixel of the next frame.
 
 Corrector
 ~~~~~~~~~
@@ -866,9 +906,10 @@ add with rounding. The gain and offset words of a group are read on port A
 when the group's first pixel is taken, as before, and arrive two cycles later
 at any rate. They are loaded into the next-word registers in that cycle. The
 current-word registers take them when the group's first pixel steps from the
-second stage into the third, which is two steps after the read. At one pixel
-a cycle that is the cycle in which the words arrive, and the current words
-are then loaded from the read data directly. The multiply stage picks the
+second stage into the third, which is two steps after the read. When that
+step falls in the cycle in which the words arrive (two steps in consecutive
+cycles after the read), the current words are loaded from the read data
+directly, and otherwise from the next-word registers. The multiply stage picks the
 pixel's 16-bit fields from the current words by the two low column bits.
 
 The read-to-use timing is therefore met at every rate. The next group's read
@@ -882,36 +923,68 @@ Updater line buffer
 The line buffer is an addressed store of 128 words of 16 bits, the last 128
 pixels shifted in. A shift is a step with a pixel for the updater (a
 corrected pixel with ``CTRL.UPD`` set, or a phantom pixel). Each shift writes
-its pixel into the word at the write pointer and advances the pointer, and
-only that word's gate opens. With pixel (r+1, c) at the input, the
+the corrector's output into the word at the write pointer W and advances W,
+and only that word's gate opens. A phantom shift writes a word too, which no
+update reads. Reset sets W to 0 and the read pointers to 66 and 1. With pixel (r+1, c) at the input, the
 neighbours of (r, c) are the pixels taken 63 (right), 64 (centre), 65 (left)
 and 128 (above) shifts earlier, which is what the earlier shift register held
 in its entries 62, 63, 64 and 127. Pixel (r+1, c) itself is the one below.
 
 Two read ports fetch the right and the above neighbour for the next shift,
-at the write pointer plus 66 and plus 1, and load them into tap registers at
-the shift. The centre and left taps are the right tap delayed by one and two
+at W + 66 and W + 1 modulo 128, and load them into tap registers at the
+shift. The centre and left taps are the right tap delayed by one and two
 shifts. A read port therefore has a whole cycle from the pointer registers
 through its 128-to-1 multiplexer to its tap register, and never reads the
-word being written. The edge rules of section 2.2 are applied to the taps as
-before: row 0 reads the centre for the pixel above, column 0 for the left
-pixel, column 63 for the right one, and the phantom row for the pixel below.
+word being written. The edge rules of section 2.2 select the operands of the
+neighbour sums and never change a tap. Row 0 takes the centre for the pixel
+above, column 0 for the left pixel, column 63 for the right one, and the
+phantom row for the pixel below.
 
 The neighbour sums are registered in the shift that takes pixel (r+1, c). The
 delta is formed and put into its group slot in the updater's next step, which
-is the next shift or, after the phantom row, the push step. A group of four
-deltas waits in the wait register until its read is granted on port B.
+is the next shift or a push step. A group of four deltas waits in the wait
+register until its read is granted on port B.
+
+The read-modify-write on port B is unchanged from the cycle-timed design and
+is given below. The capture register holds the word only in the cycle two
+after the read grant, so the flight register takes the new word in exactly
+that cycle, before a window read on port C can replace it.
+
+=====  =========  =====================================================
+Cycle  State      Action
+=====  =========  =====================================================
+g      idle       read requested and granted, deltas into the flight
+                  register
+g+1    read 1     macro read
+g+2    read 2     word in the capture register, new word into the
+                  flight register
+g+3    write      write requested, granted when port A is idle
+=====  =========  =====================================================
 
 Port sequences
 ~~~~~~~~~~~~~~
 
 Some registers change at fixed cycles after a step, set by the macros and by
-port B's grants, and are clocked from the port root. They are the corrector's
-read-in-flight bits and next-word registers, the updater's read-modify-write
-state, its wait flag and its flight register, and the interleaver's bank write
-requests and subframe 3 row count. At one pixel a cycle these cycles fall on
-steps. At lower rates they also fall between steps, where the port root alone
-passes a clock edge, to about 15 registers and four leaf gates.
+port B's grants, and are clocked from the port gate or from gates of their
+own on ``clk``. They are listed below.
+
+==========================================  =====  ==========================
+Registers                                   Flops  Clock
+==========================================  =====  ==========================
+Corrector reads in flight                   2      port gate
+Corrector next-word registers               128    own gate, at the arrival
+Updater sequence state and wait flag        3      port gate
+Updater flight register and address         78     own gate, grant and read 2
+Interleaver write requests                  4      port gate
+Subframe 3 row count                        7      port gate
+==========================================  =====  ==========================
+
+At one pixel a cycle these cycles fall on steps, and the port gate passes
+about one edge a pixel. At half rate they also fall between steps, and it
+passes about 1.75, seven of the eight cycles of a group. Such an edge clocks
+only the port gate's 16 flops, so the port gate is left out of the
+equal-cost rule. The next-word and flight gates pass the same edges per
+pixel at both rates.
 
 10 Floorplan
 ============
@@ -1099,6 +1172,11 @@ Path                                        Budget
 Lane pre-add, four 16-bit codes to 18 bits  own register stage, about 3 ns
 Lane multiply, 18-bit unsigned by 10-bit    one register stage with Booth recoding,
 signed, with the reduction                  about 7.4 ns against 8.6 ns
+Line buffer read port, pointer to tap       one cycle, registered pointers, about 4.5 ns
+                                            of fan-out and 7 multiplexer levels
+Line buffer word gate enables               step condition and pointer decode, about
+                                            2.5 ns, against a gate clock about 0.7 ns
+                                            ahead of the flops
 Every other register-to-register path       9.71 - 0.29 ns, scan mux included, within 5%
                                             at placement
 Crossings, BIST read included               ``set_max_delay`` 9.71 ns (section 6.6)
@@ -1191,7 +1269,7 @@ half rate as at full load, and the corrector's word gate 1.25 times (run 012).
 The corrector's pipeline moved in every cycle, so at half rate a pixel was
 somewhere in flight in every cycle and the root gate stayed open. The
 stepped front end (section 9.1) opens the step root only in steps, and
-leaves to the port root the cycle-timed registers, whose clock load is small.
+leaves to the port gate the cycle-timed registers, whose clock load is small.
 
 At full load the updater's line buffer took most of the front end's power in
 release 1.0. It was a shift register of 2,048 flops behind eight gates (32
@@ -1216,7 +1294,12 @@ Idle against full load                      9.3%          15% or less
 
 With idle unchanged at about 1.75 mW, a full load of 13 mW puts idle at 13.5%
 of it, and half rate at 79.1% if a pixel costs the same at both rates. The
-80% target then leaves about one point for the port root and the flush.
+80% target then leaves about one point for the port gate and for the
+data and control nets, which switch twice per pixel at half rate. The idle limit of
+15% also sets a floor on full load: at 1.75 mW of idle it fails below
+11.7 mW, so idle power must fall with any further saving at full load. The
+specification's limits of 15% and 82% stay the sign-off limits, and the
+release targets are judged on the same power check's figures.
 
 13.2 IR drop
 ------------

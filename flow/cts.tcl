@@ -826,6 +826,31 @@ detailed_placement
 estimate_parasitics -placement
 report_wns > /dev/null
 
+
+# Legalizing the last round's buffers moves them, and run 019 had delayed
+# groups up to 0.06 ns past the aim after it. A last round takes delays out
+# of any clk group that ended past the aim less its margin, one buffer at
+# its own step at a time.
+set trimmed 0
+foreach group $groups {
+    lassign $group name point pins lead clock
+    if {$clock ne "clk" || ![dict exists $delays_of $name]} continue
+    set count [llength [dict get $delays_of $name]]
+    if {!$count} continue
+    set late [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
+    set step [expr {max(0.05, ($late - $start($name)) / $count)}]
+    set over [expr {$late + $lead - ($aim(clk) - $aim_margin(clk))}]
+    if {$over > 0.0} {
+        set change [expr {min($count, int(ceil($over / $step)))}]
+        remove_delays $name $change
+        incr trimmed $change
+    }
+}
+utl::info FLW 49 "$trimmed delay buffers taken out past the aim"
+detailed_placement
+estimate_parasitics -placement
+report_wns > /dev/null
+
 # ============================================================================
 # Clock report, slow corner
 # ============================================================================

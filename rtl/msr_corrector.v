@@ -122,6 +122,7 @@ module msr_corrector (
     reg [5:0]  stage3_row;
     reg [5:0]  stage3_col;
     reg [1:0]  stage3_phase;
+    reg [3:0]  stage3_field;
     reg [5:0]  stage4_row;
     reg [5:0]  stage4_col;
     reg [1:0]  stage4_phase;
@@ -203,6 +204,7 @@ module msr_corrector (
         stage3_row   <= stage2_row;
         stage3_col   <= stage2_col;
         stage3_phase <= stage2_phase;
+        stage3_field <= 4'b0001 << stage2_col[1:0];
     end
 
     always @(posedge stage4_clk) begin
@@ -270,8 +272,16 @@ module msr_corrector (
     // ------------------------------------------------------------------------
     // The 16 x 14 product is split on the raw code into two 16 x 7 halves,
     // which are added back in the next stage, to keep the stage short.
-    wire [15:0] gain_field   = gain_word[16*stage3_col[1:0] +: 16];
-    wire [15:0] offset_value = offset_word[16*stage3_col[1:0] +: 16];
+    // one-hot field select, registered with the pixel to keep the
+    // column's fan-out off the multiplier path
+    wire [15:0] gain_field   = ({16{stage3_field[0]}} & gain_word[15:0])   |
+                               ({16{stage3_field[1]}} & gain_word[31:16])  |
+                               ({16{stage3_field[2]}} & gain_word[47:32])  |
+                               ({16{stage3_field[3]}} & gain_word[63:48]);
+    wire [15:0] offset_value = ({16{stage3_field[0]}} & offset_word[15:0])   |
+                               ({16{stage3_field[1]}} & offset_word[31:16])  |
+                               ({16{stage3_field[2]}} & offset_word[47:32])  |
+                               ({16{stage3_field[3]}} & offset_word[63:48]);
 
     reg [22:0] product_high;
     reg [22:0] product_low;

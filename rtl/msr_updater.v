@@ -62,8 +62,10 @@ module msr_updater (
     wire       shift      = (cor_valid & update_en) | phantom;
     wire       advance    = shift | push;
     wire       delta_make = phantom | (cor_valid & update_en & (cor_row != 6'd0));
-    wire [5:0] col        = phantom ? phantom_count[5:0] : cor_col;
-    wire [5:0] row        = phantom ? 6'd63 : cor_row - 6'd1;
+    // No pixel leaves the corrector during the flush, so the flush flag can
+    // select the phantom position and keep CTRL.UPD off the sum path.
+    wire [5:0] col        = flushing ? phantom_count[5:0] : cor_col;
+    wire [5:0] row        = flushing ? 6'd63 : cor_row - 6'd1;
 
     // ------------------------------------------------------------------------
     // Line buffer
@@ -167,7 +169,7 @@ module msr_updater (
     wire [15:0] up     = (row == 6'd0)  ? center : tap_above;
     wire [15:0] left   = (col == 6'd0)  ? center : tap_left;
     wire [15:0] right  = (col == 6'd63) ? center : tap_right;
-    wire [15:0] down   = phantom ? center : cor_data;
+    wire [15:0] down   = flushing ? center : cor_data;
 
     // ------------------------------------------------------------------------
     // Stage 1: neighbour sums
