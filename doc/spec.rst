@@ -540,9 +540,11 @@ more than 800 um from it (below the macro-side taps and on the BIST clock),
 each group of them gets a chain of repeaters, one every 400 um or less, fed
 from the buffer's input net.
 
-The macros' ``A_CLK`` pins are scheduled about 0.15 ns before the capture
+The macros' ``A_CLK`` pins are scheduled about 0.05 ns before the capture
 registers, within the skew limit, because the memory read path is the
-tightest (section 11.1). The port registers are kept near the tree's mean
+tightest (section 11.1). Release 1.0 scheduled them 0.15 ns early, and with
+the lower insertion delay of release 1.1 that took the skew to 0.597 ns at
+global route (run 020), while the read kept 1.39 ns of slack (run 016). The port registers are kept near the tree's mean
 arrival, so the insertion delay drops out of the port budgets.
 
 The constraints set no transition limit on the clock paths, so the flow and
@@ -1152,11 +1154,11 @@ Setup uncertainty                        \-0.29
 ``A_CLK`` to ``A_DOUT``, 7.3 derated     \-7.7
 Setup and wire into the capture flop     \-0.4
 Remaining                                1.3
-Early macro clock                        \+0.15
-Slack planned                            1.45
+Early macro clock                        \+0.05
+Slack planned                            1.35
 =======================================  ===========
 
-The address and enables into the macro lose the same 0.15 ns. Their setup
+The address and enables into the macro lose the same 0.05 ns. Their setup
 is at most 0.4 ns, so they keep more than 8 ns.
 
 11.2 Lanes and other paths

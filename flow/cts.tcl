@@ -703,7 +703,7 @@ foreach gate [instances_of sg13g2_slgcp_1] {
     if {!$gated} {
         set lead 0.0
         if {[llength $pins] && [[[[lindex $pins 0] getInst] getMaster] isBlock]} {
-            set lead 0.15
+            set lead 0.05
         }
         lappend groups [list [$gate getName] [list driver $output] $pins $lead clk]
         continue
@@ -737,12 +737,14 @@ foreach name [array names tap_net clk_free_*] {
 # the group past the aim is not added, and one that did is taken out. The
 # buffer step varies from 0.11 ns to over 0.25 ns where a delay drives a
 # whole tree, and rounding to the nearest step let such groups end up to
-# 0.12 ns past the aim (run 006). The macro clock pins are aimed 0.15 ns
+# 0.12 ns past the aim (run 006). The macro clock pins are aimed 0.05 ns
 # early, because the read from A_CLK is the tightest path into the capture
 # registers; the skew limit counts them too, and at 0.3 ns early run 009's
 # extracted clock had them 0.72 ns before the latest register against a
 # limit of 0.6 ns, with 1.4 ns of setup slack left on the read at
-# placement. Each round legalizes and measures again, and adds or takes out
+# placement. At 0.15 ns early, run 020 read 0.597 ns of skew at global
+# route against release 1.0's 0.555 ns, and at 0.10 ns 0.569 ns, while the
+# read kept 1.39 ns of slack in run 016. Each round legalizes and measures again, and adds or takes out
 # buffers at the step that the group itself showed. The first round fills
 # three quarters of each gap at a nominal step. Delayed clk groups stop
 # 0.05 ns below the aim: in run 010 the latest register of such a group
