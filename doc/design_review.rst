@@ -341,7 +341,7 @@ with one-cycle gaps, the offset map's port schedule, scan shift, and the
 read taps' timing at 9.71 ns. The scan shift case had no finding. Every
 other finding is listed below with its fix and the test or run that covers
 it. Testbench runs are those of the locked testbench, which all pass in the
-sign-off bench check of run 020.
+sign-off bench check of run 023.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +449,7 @@ sign-off bench check of run 020.
      - minor
      - The rule is stated for the step root and its gates, and the port
        gate's edges and its 16 flops are given (sections 9.1 and 13.1).
-     - ``scripts/gate_edges.py`` on the power check of run 020
+     - ``scripts/gate_edges.py`` on the power check of run 023
      - passing
    * - 12
      - Two limits for half rate (82% and 80%), and no floor on full load
@@ -457,7 +457,7 @@ sign-off bench check of run 020.
      - minor
      - 82% stays the sign-off limit and 80% the release's own target, and
        the floor is given (section 13.1).
-     - sign-off ``power``, run 020
+     - sign-off ``power``, run 023
      - passing
    * - 13
      - The tap read path and the word gate enables had no budget rows, and
@@ -465,7 +465,7 @@ sign-off bench check of run 020.
      - minor
      - Budget rows are added (section 11.2). The insertion delay is reported
        in the run records.
-     - sign-off ``slack``, own clock tree check, run 020
+     - sign-off ``slack``, own clock tree check, run 023
      - passing
    * - 14
      - The size, floorplan and full-load estimates were not updated for the
@@ -473,5 +473,5 @@ sign-off bench check of run 020.
      - minor
      - The outline is kept, and the size and power figures of the final
        layout are given (sections 12 and 13.1).
-     - ``scripts/cell_count.tcl`` and the power check, run 020
+     - ``scripts/cell_count.tcl`` and the power check, run 023
      - passing
