@@ -16,3 +16,7 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 015_views,5862e94,hand-off views from run 014's global route (sign-off PASS on its build),0.099,0.000,0.064,0,0,2532686
 016_release,dfebea0,GDS and SIGNOFF PASS (--record),0.099,0.000,0.064,0,0,2532686
 017_release,f4e687a on the build of dfebea0,SIGNOFF PASS at the release bars,0.099,0.000,0.064,0,0,2532686
+018_power_candidates,d890d83,global route,0.175,not recorded,0.100,not recorded,not routed,not recorded
+019_power_candidates,f820fe8 with the trim round of a6d783c,global route,0.079,not recorded,0.100,not recorded,not routed,not recorded
+020_power_candidates,a6d783c,global route,0.309,0.000,0.100,0,not routed,2655688
+021_power_candidates,a6d783c with the input gates (not committed),global route,0.127,not recorded,not recorded,not recorded,not routed,2662735
