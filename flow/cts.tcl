@@ -699,9 +699,17 @@ set groups {}
 foreach gate [instances_of sg13g2_slgcp_1] {
     set output [$gate findITerm GCLK]
     if {[clock_source $gate] ne "clk"} continue
+    # This stage's estimate reads the deconvolution branch late: in run 022
+    # its latest register read 2.674 ns here and 2.353 ns on the routed
+    # extraction, while the front end's came within 0.03 ns. As the latest
+    # groups it set the aim, and the routed skew was 0.484 ns, from the
+    # deconvolution's earliest register to the front end's latest. Its
+    # groups therefore count 0.10 ns early towards the aim and are balanced
+    # 0.10 ns later than the rest.
+    set branch_lead [expr {[string match u_deconv* [$gate getName]] ? -0.10 : 0.0}]
     lassign [subtree [$output getNet]] pins gated
     if {!$gated} {
-        set lead 0.0
+        set lead $branch_lead
         if {[llength $pins] && [[[[lindex $pins 0] getInst] getMaster] isBlock]} {
             set lead 0.05
         }
@@ -710,7 +718,7 @@ foreach gate [instances_of sg13g2_slgcp_1] {
     }
     foreach subtree [register_subtrees [$output getNet]] {
         lassign $subtree load pins
-        lappend groups [list "[$gate getName] [[$load getInst] getName]" [list load $load] $pins 0.0 clk]
+        lappend groups [list "[$gate getName] [[$load getInst] getName]" [list load $load] $pins $branch_lead clk]
     }
 }
 # The free-running registers are spread over the band, so each leaf

@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 # The global-route stage repairs on estimated wires. This stage extracts the
 # routed wires at both corners and reports the slew, capacitance, setup and
-# hold misses on them. Where setup or hold is missed it repairs timing,
-# legalizes, takes out the wires of every net whose cells were added, moved
-# or resized, and routes them again. With no miss, the routed database
-# passes unchanged.
+# hold misses on them. Where hold is missed or setup falls below a margin,
+# it repairs timing, legalizes, takes out the wires of every net whose cells
+# were added, moved or resized, and routes them again. Otherwise the routed
+# database passes unchanged.
 #
 # Slew and capacitance misses are reported and left. Repairing them too was
 # tried on run 005's routed database: 27 slew misses gave 33 buffers, 356
@@ -62,8 +62,14 @@ proc misses {label} {
 
 lassign [misses "routed"] slew cap setup hold
 
-if {$hold >= 0 && $setup >= 0} {
-    utl::info FLW 62 "no setup or hold miss: the routed database passes unchanged"
+# Setup is repaired up to setup_margin on the routed wires. In run 022 the
+# line buffer's read ports came out 1.5 ns slower routed than on the global
+# routes (-0.442 ns), and a repair to 0.05 ns left +0.013 ns after routing
+# the touched nets again, against release 1.0's +0.099 ns.
+set setup_margin 0.15
+
+if {$hold >= 0 && $setup >= $setup_margin} {
+    utl::info FLW 62 "no hold miss and setup above the margin: the routed database passes unchanged"
     file copy -force $design/6_route.odb $design/6_eco.odb
     exit
 }
@@ -75,8 +81,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$setup < 0} {
-    repair_timing -setup -setup_margin 0.05
+if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
 }
 repair_hold 0.05
 detailed_placement
