@@ -8,8 +8,8 @@ Embroidery-MSR integration notes
 ``msr`` is a hard block of one flat level on IHP SG13G2. It takes raw pixels
 at its west edge, sends the sharpened 128x128 frame at its east edge, and is
 configured, tested and clocked through a pin channel on its north edge. The
-figures in these notes come from run 016 (commit dfebea0) unless a table says
-otherwise. The ports and their protocols are given in the interface
+figures in these notes come from run 023 (release 1.1, commit 9a01d7a)
+unless a table says otherwise. The ports and their protocols are given in the interface
 description, and the design in the specification.
 
 2 Abstract
@@ -78,13 +78,13 @@ formatter should be clocked at about that mean arrival at the same corner.
 Corner                  Insertion  Skew      Macro ``A_CLK``   Port registers,
                                                                ``clk`` / ``pclk``
 ======================  =========  ========  ================  ===================
-Slow, 1.08 V, 125 C     2.656 ns   0.454 ns  2.202 to 2.371    2.361 / 2.051 ns
-Typical, 1.20 V, 25 C   1.665 ns   0.271 ns  1.394 to 1.491    1.492 / 1.291 ns
-Fast, 1.32 V, -40 C     1.122 ns   0.179 ns  0.943 to 1.002    1.000 / 0.874 ns
+Slow, 1.08 V, 125 C     2.650 ns   0.470 ns  2.196 to 2.332    2.257 / 1.982 ns
+Typical, 1.20 V, 25 C   1.632 ns   0.243 ns  1.388 to 1.466    1.426 / 1.238 ns
+Fast, 1.32 V, -40 C     1.055 ns   0.126 ns  0.938 to 0.983    0.953 / 0.829 ns
 ======================  =========  ========  ================  ===================
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew at the slow corner. The
-macros' clock pins are scheduled about 0.15 ns ahead of the registers that
+macros' clock pins are scheduled about 0.05 ns ahead of the registers that
 capture their data.
 
 4 Port budgets
@@ -134,13 +134,13 @@ the final layout are given below.
 =========  =================  ======
 Chain      Clock              Flops
 =========  =================  ======
-0          clk                964
-1          clk                964
-2          clk                964
-3          clk                964
-4          clk                964
-5          clk                964
-6          clk                964
+0          clk                995
+1          clk                996
+2          clk                996
+3          clk                996
+4          clk                996
+5          clk                996
+6          clk                996
 7          pclk               165
 =========  =================  ======
 
@@ -176,20 +176,22 @@ no pixels over 20,000 cycles.
 ======  =========  ====================  ============  ==========  ===========
 Load    Corner     Standard cells, mW    Macros, mW    Total, mW   Cells/full
 ======  =========  ====================  ============  ==========  ===========
-Idle    slow       1.751                 0.031         1.782       9.3%
-Half    slow       15.378                0.661         16.039      81.5%
-Full    slow       18.870                0.719         19.590      100.0%
-Idle    typical    2.095                 0.005         2.100       9.1%
-Half    typical    18.832                0.863         19.695      81.4%
-Full    typical    23.130                0.934         24.063      100.0%
+Idle    slow       1.737                 0.031         1.768       12.1%
+Half    slow       11.540                0.689         12.229      80.4%
+Full    slow       14.361                0.719         15.081      100.0%
+Idle    typical    2.060                 0.005         2.064       11.9%
+Half    typical    13.847                0.901         14.747      80.3%
+Full    typical    17.242                0.934         18.176      100.0%
 ======  =========  ====================  ============  ==========  ===========
 
 The limits apply to standard cells at the slow corner: idle at most 15% and
-half load at most 82% of full load. The six macros take 3.7% of the block's
-power at full load at the slow corner and 3.9% at the typical corner.
+half load at most 82% of full load. The six macros take 4.8% of the block's
+power at full load at the slow corner and 5.1% at the typical corner.
+Release 1.0 took 18.87 mW of standard-cell power at full load at the slow
+corner (23.13 mW typical), with idle at 9.3% and half load at 81.5%.
 
-Static IR drop at full load is 0.071% (0.77 mV) of the 1.08 V slow-corner
-supply per rail, with the block's grid fed at every TopMetal1 pin shape. It
+Static IR drop at full load is at most 0.065% (0.71 mV, on VDD) of the
+1.08 V slow-corner supply per rail, with the block's grid fed at every TopMetal1 pin shape. It
 excludes the chip's own grid above the block, and the chip's budget of 3% per
 rail must cover both.
 

@@ -881,9 +881,9 @@ in L+74, since port A is idle after the subframe. ``flush_busy`` falls in
 L+76, the cycle after the sequence has returned to idle. A monitor on
 ``flush_busy`` bound into the RTL simulation of the workload, half-rate,
 slow and tags runs, which is not kept in the project, saw it fall at most 76
-cycles after the last pixel of a subframe. That is 20 cycles inside the 96 of the ``GAP``
-rule. With ``CTRL.UPD`` low there are no phantom or push steps and
-``flush_busy`` falls in L+7.
+cycles after the last pixel of a subframe. That is 20 cycles inside the 96
+of the ``GAP`` rule. With ``CTRL.UPD`` low there are no phantom or push steps
+and ``flush_busy`` falls in L+7.
 
 A pause in the pixel stream holds the pixels in flight for 16 cycles. The
 input unit then raises ``stream_idle``, and the corrector and the updater
@@ -891,11 +891,11 @@ take steps until they hold no pixel or delta, so that every offset update is
 written within about 26 cycles of the pixel that completes it, whatever
 follows. At half rate the one-cycle gaps never reach 16 cycles.
 
-A frame abort clears, in its own cycle, the corrector's valid flags and its
-flush flag, the updater's sum and group valid flags, its wait flag, its
-read-modify-write sequence and its flush, and the corrector's and the
-interleaver's reads in flight except a phase bank write already issued
-(section 5.3). The pixel data, the line buffer, its pointers and taps and the
+A frame abort clears, in its own cycle, the corrector's valid flags, its
+flush flag and its second read-in-flight bit, the updater's sum and group
+valid flags, its wait flag, its read-modify-write sequence and its flush,
+and the interleaver's subframe 3 row count. A phase bank write already
+issued still lands (section 5.3). The pixel data, the line buffer, its pointers and taps and the
 map word registers are kept, and no later step uses them before they are
 written again. A pixel taken in the abort cycle enters the first stage as the
 first pixel of the next frame.
@@ -1221,27 +1221,33 @@ placed cell count, ties included, is nearest 31,000. By this rule
 the run records.
 
 The final layout at ``LANES`` = 1 holds the placed cells below, counted by
-``scripts/cell_count.tcl`` on the final database of run 016. Fill cells and
-the six macros are not counted.
+``scripts/cell_count.tcl`` on the final database of run 023 (release 1.1).
+Fill cells and the six macros are not counted. Release 1.0's counts (run
+016) are given beside them.
 
-================================================  ======  ============
-Part                                              Cells   Area, um2
-================================================  ======  ============
-Logic from synthesis, 6,913 flops included        28,424  673,311
-Repair buffers (wires, fanout, ports)             14,429  191,421
-Hold buffers (delay cells)                        745     12,166
-Clock tree buffers                                3,406   61,341
-Clock gates                                       131     4,041
-Tie cells                                         871     6,321
-Antenna diodes                                    75      408
-Total                                             48,081  949,009
-================================================  ======  ============
+================================================  ======  ============  ======
+Part                                              Cells   Area, um2     1.0
+================================================  ======  ============  ======
+Logic from synthesis, 7,136 flops included        36,158  753,600       28,424
+Repair buffers (wires, fanout, ports)             17,506  225,488       14,429
+Hold buffers (delay cells)                        716     11,692        745
+Clock tree buffers                                3,929   66,955        3,406
+Clock gates                                       233     7,187         131
+Tie cells                                         899     6,525         871
+Antenna diodes                                    110     599           75
+Total                                             59,551  1,072,045     48,081
+================================================  ======  ============  ======
 
-The logic alone is 28,424 cells against the estimate of 31,000, and the
-total is 55% over it. Most of the excess is repair buffers: the die is
-2.6 mm wide, the north pins' wires run more than 300 um to the band, and
-the kit's fanout limit of 8 binds every net. The estimate allowed 3,500
-cells for clock gates, buffers and repair, where the layout holds 18,711.
+The logic alone is 36,158 cells against the estimate of 31,000. Release 1.1
+added about 7,700 logic cells, most of them the line buffer's two read
+ports (128-to-1 multiplexers of 16 bits), and about 3,100 repair buffers on
+their select and data nets. Most of the excess over the estimate is repair
+buffers: the die is 2.6 mm wide, the north pins' wires run more than 300 um
+to the band, and the kit's fanout limit of 8 binds every net. The estimate
+allowed 3,500 cells for clock gates, buffers and repair, where the layout
+holds 23,393. The outline of release 1.0 is kept, and the final
+utilization, cells and macros over the core, is 63.8% (60.8% in release
+1.0).
 
 13 Power
 ========
@@ -1296,12 +1302,22 @@ Idle against full load                      9.3%          15% or less
 
 With idle unchanged at about 1.75 mW, a full load of 13 mW puts idle at 13.5%
 of it, and half rate at 79.1% if a pixel costs the same at both rates. The
-80% target then leaves about one point for the port gate and for the
-data and control nets, which switch twice per pixel at half rate. The idle limit of
-15% also sets a floor on full load: at 1.75 mW of idle it fails below
+80% target then leaves about one point for the port gate and for the data
+and control nets, which switch twice per pixel at half rate. The idle limit
+of 15% also sets a floor on full load: at 1.75 mW of idle it fails below
 11.7 mW, so idle power must fall with any further saving at full load. The
 specification's limits of 15% and 82% stay the sign-off limits, and the
 release targets are judged on the same power check's figures.
+
+Release 1.1's final layout (run 023) gives 14.36 mW of standard-cell power
+at full load, idle at 12.1% and half rate at 80.4% of it, at the slow
+corner. Full load and idle meet the release's targets, and half rate misses
+80% by 0.4 points. With idle at 12.1%, equal cost per pixel would give
+78.7%. The step root and its gates pass the same clock edges per pixel at
+both rates, and the rest lies in the port gate's clock, the pixel valid
+nets, which switch in every cycle at half rate, and the offset map's port
+logic, whose accesses run back to back at full load and stand apart at half
+rate (runs 018 to 021).
 
 13.2 IR drop
 ------------
@@ -1323,8 +1339,8 @@ Drop in a strap carrying 1/33 of the current              about 0.6 mV
 
 The rails and via stacks between straps add far less. Peak load (subframe 3
 with the drain, about 30 mW) gives under 5 mV, so the grid keeps a wide
-margin. These figures were estimates. On the final layout (run 016) the
-standard cells take 18.9 mW and the macros 0.72 mW at full load at the slow
-corner, about 18 mA at 1.08 V, and sign-off measures a static drop of 0.071%
-on VSS (0.77 mV) and 0.046% on VDD (0.50 mV), with the grid fed at every
-TopMetal1 pin shape.
+margin. These figures were estimates. On the final layout of release 1.1
+(run 023) the standard cells take 14.4 mW and the macros 0.72 mW at full
+load at the slow corner, about 14 mA at 1.08 V, and sign-off measures a
+static drop of 0.060% on VSS (0.65 mV) and 0.065% on VDD (0.71 mV), with the
+grid fed at every TopMetal1 pin shape.

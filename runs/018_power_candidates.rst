@@ -1,6 +1,6 @@
-===================================================
+=======================================================
 Runs 018 to 021: the release 1.1 change to global route
-===================================================
+=======================================================
 
 Release 1.1 changes the front end after freeze, for the power breakdown of
 run 012 (section 5): the updater's line buffer, a 2,048-flop shift register

@@ -20,3 +20,6 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 019_power_candidates,f820fe8 with the trim round of a6d783c,global route,0.079,not recorded,0.100,not recorded,not routed,not recorded
 020_power_candidates,a6d783c,global route,0.309,0.000,0.100,0,not routed,2655688
 021_power_candidates,a6d783c with the input gates (not committed),global route,0.127,not recorded,not recorded,not recorded,not routed,2662735
+022_full_run,09c0bcf,GDS and views in a scratch clone (partial sign-off PASS),0.120,0.000,0.066,0,0,2656020
+023_release11,9a01d7a,GDS and SIGNOFF PASS (--record),0.170,0.000,0.082,0,0,2655722
+024_release11,0d2a15a on the build of 9a01d7a,SIGNOFF PASS at the release bars,0.170,0.000,0.082,0,0,2655722
