@@ -182,5 +182,13 @@ The kit's extra DRC rules and density were not run, as in release 1.0. A
 run with the deconvolution branch balanced 0.15 ns later was started in a
 scratch clone at ``THREADS=4`` while run 024 ran, to see whether the skew
 margin comes back; it is not part of this release.
-Its flow had reached the ECO stage when these records were written (routed
-setup -0.213 ns, hold +0.091 ns), and its skew was not yet measured.
+On its final layout (routed setup -0.213 ns before the ECO stage) the own
+clock tree check, on the project's own extraction rather than sign-off's
+parasitics, read an insertion delay of 2.487 ns and a skew of 0.416 ns,
+against 2.542 and 0.445 ns for run 023 read the same way; the earliest sink
+moved from the deconvolution to ``u_interleaver/rows3[6]``. But its worst
+setup after the ECO stage was +0.068 ns (the flow's report, on
+``right_pointer[2]`` to ``tap_right[2]``), below release 1.0's +0.099 ns,
+and hold +0.091 ns. Neither figure is signed off, the run was made at
+``THREADS=4``, and it decides nothing for this release; it shows that the
+larger correction brings the skew margin back at some cost in setup.

@@ -95,8 +95,10 @@ The skew margin moved from 146 to 130 ps: the clock tree stage balances on
 placement estimates, on which the deconvolution branch reads about 0.3 ns
 later than on the routed wires (run 022), so its registers now arrive first
 (2.180 ns) and the front end's line buffer last (2.650 ns). A correction of
-0.10 ns in the balance took the routed skew from 0.484 to 0.470 ns; a larger
-one was not part of this release. The clock slew at the register pins rose
+0.10 ns in the balance took the routed skew from 0.484 to 0.470 ns. A
+scratch run with 0.15 ns read 0.416 ns on the own extraction (0.445 ns for
+run 023 read the same way) but left setup at +0.068 ns; it is not part of
+this release (`runs/023_release11.rst`, section 6). The clock slew at the register pins rose
 to 133.7 ps, on the interleaver's field registers.
 
 Closed: the specification, the reference model and the locked testbench; the
