@@ -21,6 +21,9 @@ def routed_picture():
     lefdef.lef_files = lef_files
     lefdef.produce_cell_outlines = True
     lefdef.cell_outline_layer = "OUTLINE (0/0)"
+    lefdef.produce_labels = False
+    lefdef.produce_lef_labels = False
+    lefdef.produce_pin_names = False
 
     # view without first metal, contacts and vias
     view = pya.LayoutView()
@@ -28,6 +31,9 @@ def routed_picture():
     view.max_hier()
     view.set_config("text-visible", "false")
     view.set_config("cell-box-visible", "false")
+    # The cells have no layout in the LEF views and are drawn as ghost cells
+    # with their names, so they are hidden. The floorplan picture shows them.
+    view.set_config("ghost-cells-visible", "false")
     view.set_config("background-color", "#ffffff")
 
     layer = view.begin_layers()
