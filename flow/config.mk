@@ -78,8 +78,12 @@ export PLACE_DENSITY     = 0.45
 # here, so it is left off.
 export GPL_TIMING_DRIVEN = 0
 
-# Repair splits wires at 300 um. At 600 um placed WNS was 2 ns worse.
-export MAX_WIRE_LENGTH   = 300
+# Repair splits wires at 600 um. At 300 um each stage's repair stacked more
+# repeaters on the long nets (17,506 repair buffers in run 023, 7,754 of them
+# on long wires), and the resizer reads the kit's best repeater spacing as
+# about 1,590 um. At 600 um the global-route database of candidate run 027e
+# held 9,729, and at 1,500 um 7,673 (run 027f).
+export MAX_WIRE_LENGTH   = 600
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -154,6 +154,25 @@ proc repair_hold {margin} {
 # by 0.402 ns at sign-off on a read_index-to-window path of u_deconv.
 array set corner_cap_scale {slow 1.12 typ 1.00 fast 0.88}
 
+# Wire capacitance of Metal2 to Metal5 in pF/um, in place of the platform's.
+# On run 023's layout the platform's values read Metal5 at half and Metal2
+# and Metal3 well above the routed extraction, over every net with 90% of
+# its global route on one layer. TopMetal1 straps cover the whole core, so
+# Metal5 below them carries the most capacitance a micron. The values are
+# that fit: each layer's extracted wire capacitance, the pins taken out,
+# over its global-route length, at the typical scale.
+array set layer_cap {Metal2 6.81e-05 Metal3 1.342e-04 Metal4 1.571e-04 Metal5 1.828e-04}
+
+# Clock wires in kohm/um and pF/um, in place of the platform's Metal2-like
+# values. The long clock wires route on Metal4 and Metal5, and with the
+# platform's values the clock tree stage read run 023's deconvolution branch
+# 0.19 ns later than the routed extraction. Over every clk sink of that
+# tree, the estimate's arrivals were off the routed ones by 0.100 ns (one
+# standard deviation) with the platform's values and by 0.031 ns with these,
+# the best of seven pairs tried (resistance 0.30 and capacitance 1.20 times
+# the platform's).
+set clock_wire_rc {7.458e-04 1.738e-04}
+
 # The platform's per-layer estimates (setRC.tcl), with each capacitance
 # scaled by corner. With one corner loaded, that corner is the slow one.
 proc set_corner_rc {} {
@@ -168,6 +187,13 @@ proc set_corner_rc {} {
         if {$index < 0} {
             eval $line
             continue
+        }
+        if {[regexp {^set_layer_rc -layer (\S+) } $line -> layer] && [info exists ::layer_cap($layer)]} {
+            lset line [expr {$index + 1}] $::layer_cap($layer)
+        }
+        if {[regexp {^set_wire_rc -clock } $line]} {
+            lset line [expr {[lsearch -exact $line -resistance] + 1}] [lindex $::clock_wire_rc 0]
+            lset line [expr {$index + 1}] [lindex $::clock_wire_rc 1]
         }
         foreach corner $corners {
             set words $line
@@ -193,4 +219,44 @@ proc extract_corners {pattern corners} {
         adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
         write_spef [format $pattern $corner]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Line buffer
+# ----------------------------------------------------------------------------
+# The line buffer's words and word gates, the read pointers, the tap
+# registers, and every logic cell in the fan-in of the tap registers back to
+# a register.
+proc line_buffer_cells {} {
+    set block [ord::get_db_block]
+    set members {}
+    set todo {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp {^u_updater/(line_word|right_pointer|above_pointer|tap_right|tap_above)\[} $name]} {
+            lappend members $inst
+        }
+        if {[regexp {^u_updater/(tap_right|tap_above)\[} $name]} {
+            lappend todo $inst
+        }
+    }
+    set seen [dict create]
+    while {[llength $todo]} {
+        set inst [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach driver [$net getITerms] {
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {![$driver isOutputSignal] || [dict exists $seen $source]} continue
+                if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|lgcp|slgcp)} [$master getName]]} continue
+                dict set seen $source 1
+                lappend members $source
+                lappend todo $source
+            }
+        }
+    }
+    return $members
 }

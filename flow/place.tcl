@@ -92,6 +92,55 @@ odb::dbBlockage_create $block \
     [expr {[ord::microns_to_dbu $hub_x] + $half}] [expr {[ord::microns_to_dbu $hub_y] + $half}]
 
 # ============================================================================
+# Line buffer fence
+# ============================================================================
+# The updater's line buffer words, the two read ports and the tap registers
+# are placed in one fence over the offset map, below the updater's sums and
+# the corrector. Left free, the placer spread them over 1,600 x 440 um of
+# the band's south at about 30% density (run 023), and the read ports' data
+# nets ran 170 to 240 um on Metal5. The fence starts 20 um in from the
+# offset map's west edge and stops 65 um short of its east edge, where the
+# map's clock gates and port logic stand, and it leaves the six rows above
+# the map's halo to the capture registers and the macro gate. Its height
+# holds the cells at fence_density. The global placer also counts the soft
+# blockages of the floorplan against the fence's free area (105,700 um2
+# here), so the fence must hold well over its own cell area to start.
+set fence_members [line_buffer_cells]
+set fence_area 0.0
+foreach inst $fence_members {
+    set master [$inst getMaster]
+    set fence_area [expr {$fence_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set fence_density 0.55
+set offset_box [[sta::sta_to_db_inst [get_cells u_offset/u_macro]] getBBox]
+set row_um    [ord::dbu_to_microns $row_height]
+set site_um   [ord::dbu_to_microns $site_width]
+set core_x_um [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_y_um [ord::dbu_to_microns $core_y]
+set fence_x0 [expr {[ord::dbu_to_microns [$offset_box xMin]] + 20}]
+set fence_x1 [expr {[ord::dbu_to_microns [$offset_box xMax]] - 65}]
+set fence_y0 [expr {[ord::dbu_to_microns [$offset_box yMax]] + 42}]
+set fence_y1 [expr {$fence_y0 + $fence_area / $fence_density / ($fence_x1 - $fence_x0)}]
+
+# A cell in a row that the fence edge cuts fails the region check, so the
+# edges are snapped to the rows and sites.
+set fence_x0 [expr {$core_x_um + $site_um * round(($fence_x0 - $core_x_um) / $site_um)}]
+set fence_x1 [expr {$core_x_um + $site_um * round(($fence_x1 - $core_x_um) / $site_um)}]
+set fence_y0 [expr {$core_y_um + $row_um * round(($fence_y0 - $core_y_um) / $row_um)}]
+set fence_y1 [expr {$core_y_um + $row_um * round(($fence_y1 - $core_y_um) / $row_um)}]
+set region [odb::dbRegion_create $block line_buffer]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $fence_x0] [ord::microns_to_dbu $fence_y0] \
+    [ord::microns_to_dbu $fence_x1] [ord::microns_to_dbu $fence_y1]
+set fence_group [odb::dbGroup_create $region line_buffer]
+foreach inst $fence_members {
+    $fence_group addInst $inst
+}
+utl::info FLW 65 [format "line buffer fence %.1f %.1f %.1f %.1f um: %d cells, %.0f um2, %.1f%% of the fence" \
+    $fence_x0 $fence_y0 $fence_x1 $fence_y1 [llength $fence_members] $fence_area \
+    [expr {100.0 * $fence_area / (($fence_x1 - $fence_x0) * ($fence_y1 - $fence_y0))}]]
+
+# ============================================================================
 # Global placement
 # ============================================================================
 set placer_options [list -density $::env(PLACE_DENSITY) -routability_driven -skip_io]
@@ -99,6 +148,12 @@ if {$::env(GPL_TIMING_DRIVEN)} {
     lappend placer_options -timing_driven
 }
 global_placement {*}$placer_options
+
+# The fence only guides global placement. Legalization and the repairs of
+# the later stages then treat its cells like any other, so that repair and
+# clock buffers may stand among them.
+odb::dbGroup_destroy $fence_group
+odb::dbRegion_destroy $region
 
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
     write_db $design/4_global.odb
