@@ -83,11 +83,11 @@ scan: place
 	  $(OPENROAD) flow/scan.tcl 2>&1 | tee $(DESIGN)/4_scan.log)
 
 cts: scan
-	$(call run_stage,$(DESIGN)/5_cts.odb,$(DESIGN)/4_scan.odb $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl,\
+	$(call run_stage,$(DESIGN)/5_cts.odb,$(DESIGN)/4_scan.odb $(SDC_FILES) $(FLOW_COMMON) flow/clock_groups.tcl flow/cts.tcl,\
 	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(DESIGN)/5_cts.log)
 
 grt: cts
-	$(call run_stage,$(DESIGN)/6_grt.odb,$(DESIGN)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/grt.tcl,\
+	$(call run_stage,$(DESIGN)/6_grt.odb,$(DESIGN)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/clock_groups.tcl flow/grt.tcl,\
 	  $(OPENROAD) flow/grt.tcl 2>&1 | tee $(DESIGN)/6_grt.log)
 
 route: grt
@@ -95,12 +95,12 @@ route: grt
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(DESIGN)/6_route.log)
 
 eco: route
-	$(call run_stage,$(DESIGN)/6_eco.odb,$(DESIGN)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl,\
+	$(call run_stage,$(DESIGN)/6_eco.odb,$(DESIGN)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/clock_groups.tcl flow/eco.tcl,\
 	  ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(DESIGN)/6_eco.log && \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(DESIGN)/6_eco.log)
 
 final: eco
-	$(call run_stage,$(DESIGN)/6_final.odb,$(DESIGN)/6_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/final.tcl,\
+	$(call run_stage,$(DESIGN)/6_final.odb,$(DESIGN)/6_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/clock_groups.tcl flow/final.tcl,\
 	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(DESIGN)/6_final.log)
 
 # The GDS is streamed by the platform's KLayout script. The technology file

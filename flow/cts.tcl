@@ -13,64 +13,7 @@ set_dont_touch [macro_read_nets]
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
-proc um {value} {
-    return [ord::dbu_to_microns $value]
-}
-
-proc dbu {value} {
-    return [ord::microns_to_dbu $value]
-}
-
-proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-proc is_clock_gate {inst} {
-    return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
-}
-
-# The clock port behind a gate, through gates and buffers.
-proc clock_source {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL"} break
-        set input [$driver findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$driver findITerm A]
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
-
-# A buffer at (x, y) in um that takes input_net and drives a new net, named
-# after it with _out, since a Verilog net and cell can't share a name.
-proc add_buffer {name master_name x y input_net} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [dbu $x] [dbu $y]
-    $buffer setPlacementStatus PLACED
-    return $output
-}
+source flow/clock_groups.tcl
 
 # ============================================================================
 # Leaf gates split by position
@@ -521,6 +464,121 @@ proc repeat_far_loads {} {
 repeat_far_loads
 
 # ============================================================================
+# Registers far from their leaf buffer
+# ============================================================================
+# The tree builder shares a small gate's registers among its leaf buffers
+# by its own branch points, so a register away from the others can end up
+# hundreds of um from its buffer. In run 023 the interleaver's field3[0]
+# and field3[1] stood about 760 um from their leaf buffer, whose net took
+# 918 um of routed wire (173 fF), and had the worst clock slew of the
+# design, 133.7 ps at the typical corner. A leaf buffer's registers more
+# than leaf_reach um from it are grouped by position (within leaf_radius um
+# of a group's first register), and each group gets a copy of the buffer
+# at its centre, on the buffer's input net, so that its registers stay at
+# the same tree level, while the input net stays within the fanout limit
+# of 8. A buffer that would keep no register of its own moves to its first
+# group instead. The free-running trees are left out. With them and a reach
+# of 400 um, the macro tap's single-register leaf buffers moved to their
+# registers, that tap's registers then arrived from 2.287 to 2.486 ns, and
+# the skew at this stage rose from 0.330 to 0.346 ns.
+set leaf_reach  300.0
+set leaf_radius 150.0
+
+# Whether a clock gate drives the buffer, through buffers.
+proc below_gate {buffer} {
+    set net [[$buffer findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} { return 0 }
+        if {[is_clock_gate $driver]} { return 1 }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+proc spread_leaves {} {
+    global leaf_reach leaf_radius
+    set moved 0
+    set copies 0
+    foreach buffer [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$buffer getName]]} continue
+        set output [[$buffer findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        set registers {}
+        set others 0
+        foreach iterm [loads_of $output] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] ne "CLK" || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} {
+                incr others
+                continue
+            }
+            lappend registers $iterm
+        }
+        if {![llength $registers] || ![below_gate $buffer]} continue
+
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set groups {}
+        set kept 0
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set x [um $x]
+            set y [um $y]
+            set distance [expr {abs($x - [um $buffer_x]) + abs($y - [um $buffer_y])}]
+            if {$distance <= $leaf_reach} {
+                incr kept
+                continue
+            }
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index] seed_x seed_y members
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_radius} {
+                    lappend members [list $x $y $iterm]
+                    lset groups $index [list $seed_x $seed_y $members]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y [list [list $x $y $iterm]]]
+            }
+        }
+
+        set input [[$buffer findITerm A] getNet]
+        set master [[$buffer getMaster] getName]
+        set index 0
+        foreach group $groups {
+            set members [lindex $group 2]
+            set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+            if {!$kept && !$others && $index == 0} {
+                $buffer setLocation [dbu $x] [dbu $y]
+                incr moved
+                incr index
+                continue
+            }
+            if {[llength [loads_of $input]] >= 8} break
+            set net [add_buffer "[$buffer getName]_near_$index" $master $x $y $input]
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+            incr index
+        }
+    }
+    utl::info FLW 43 "registers far from their leaf buffer: $copies buffer copies added, $moved buffers moved"
+}
+spread_leaves
+
+# ============================================================================
 # Gate outputs
 # ============================================================================
 # The clock gate has a single weak drive, about 29 ps for each fF on its
@@ -556,188 +614,12 @@ estimate_parasitics -placement
 # ============================================================================
 # Group balance
 # ============================================================================
-# A group is a set of clock sinks that a delay at one point moves together:
-# the sinks below a leaf gate, the register subtrees of a root gate and the
-# free-running registers. Delay buffers go right after the gate or ahead of
-# the subtree, so that the gated ones stop with the clock.
-
-# Register clock pins and macro clock pins below a net, and whether a
-# clock gate is among them, through tree buffers.
-proc subtree {net} {
-    set pins {}
-    set gated 0
-    foreach iterm [loads_of $net] {
-        set inst [$iterm getInst]
-        set output [$inst findITerm X]
-        if {[[$inst getMaster] isBlock]} {
-            lappend pins $iterm
-        } elseif {[is_clock_gate $inst]} {
-            set gated 1
-        } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lassign [subtree [$output getNet]] below below_gated
-            lappend pins {*}$below
-            set gated [expr {$gated || $below_gated}]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend pins $iterm
-        }
-    }
-    return [list $pins $gated]
-}
-
-# Below a net that also feeds gates: the highest tree buffers with
-# registers and no gate below, and registers clocked straight from such a
-# net, each with its input pin and the registers' clock pins.
-proc register_subtrees {net} {
-    set found {}
-    foreach load [loads_of $net] {
-        set output [[$load getInst] findITerm X]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lassign [subtree [$output getNet]] pins gated
-            if {$gated} {
-                lappend found {*}[register_subtrees [$output getNet]]
-            } elseif {[llength $pins]} {
-                lappend found [list $load $pins]
-            }
-        } elseif {[[$load getMTerm] getName] eq "CLK" && ![is_clock_gate [$load getInst]]} {
-            lappend found [list $load [list $load]]
-        }
-    }
-    return $found
-}
-
-# The tree buffers below a net that drive registers, each with its input
-# pin and those registers' clock pins.
-proc leaf_buffers {net} {
-    set found {}
-    foreach load [loads_of $net] {
-        set output [[$load getInst] findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set registers {}
-        foreach iterm [loads_of [$output getNet]] {
-            if {[[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate [$iterm getInst]]} {
-                lappend registers $iterm
-            }
-        }
-        if {[llength $registers]} {
-            lappend found [list $load $registers]
-        }
-        lappend found {*}[leaf_buffers [$output getNet]]
-    }
-    return $found
-}
-
-# Late arrival of the rising edge, the slow corner's, in ns.
-proc arrival {iterm} {
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    return [get_property $pin arrival_max_rise]
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# Delay buffers between a point and what it drives. A point is a driver
-# (inst/pin) whose whole net is moved, or a load that is moved alone. Each
-# buffer is kept by its group's name, newest first, for removal.
-set delay_count 0
-proc add_delays {group point count} {
-    global delay_count delays_of
-    lassign $point kind iterm
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-        incr delay_count
-        set net [$iterm getNet]
-        set name clk_delay_$delay_count
-        if {$kind eq "driver"} {
-            $iterm disconnect
-            set block [ord::get_db_block]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-            set input [odb::dbNet_create $block ${name}_in]
-            $input setSigType CLOCK
-            $iterm connect $input
-            [$buffer findITerm A] connect $input
-            [$buffer findITerm X] connect $net
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-        } else {
-            $iterm disconnect
-            $iterm connect [add_buffer $name sg13g2_buf_2 [um $x] [um $y] $net]
-        }
-        dict lappend delays_of $group $name
-    }
-}
-
-# Takes out the newest delay buffers of a group, joining the nets around
-# each. The net that keeps the most pins stays.
-proc remove_delays {group count} {
-    global delays_of
-    set block [ord::get_db_block]
-    for {set index 0} {$index < $count} {incr index} {
-        set names [dict get $delays_of $group]
-        set buffer [$block findInst [lindex $names end]]
-        dict set delays_of $group [lrange $names 0 end-1]
-        set input  [[$buffer findITerm A] getNet]
-        set output [[$buffer findITerm X] getNet]
-        odb::dbInst_destroy $buffer
-        if {[llength [$input getITerms]] == 1} {
-            set iterm [lindex [$input getITerms] 0]
-            $iterm disconnect
-            $iterm connect $output
-            odb::dbNet_destroy $input
-        } else {
-            foreach iterm [$output getITerms] {
-                $iterm disconnect
-                $iterm connect $input
-            }
-            odb::dbNet_destroy $output
-        }
-    }
-}
-
-set groups {}
-foreach gate [instances_of sg13g2_slgcp_1] {
-    set output [$gate findITerm GCLK]
-    if {[clock_source $gate] ne "clk"} continue
-    # This stage's estimate reads the deconvolution branch late: in run 022
-    # its latest register read 2.674 ns here and 2.353 ns on the routed
-    # extraction, while the front end's came within 0.03 ns. As the latest
-    # groups it set the aim, and the routed skew was 0.484 ns, from the
-    # deconvolution's earliest register to the front end's latest. Its
-    # groups therefore count 0.10 ns early towards the aim and are balanced
-    # 0.10 ns later than the rest.
-    set branch_lead [expr {[string match u_deconv* [$gate getName]] ? -0.10 : 0.0}]
-    lassign [subtree [$output getNet]] pins gated
-    if {!$gated} {
-        set lead $branch_lead
-        if {[llength $pins] && [[[[lindex $pins 0] getInst] getMaster] isBlock]} {
-            set lead 0.05
-        }
-        lappend groups [list [$gate getName] [list driver $output] $pins $lead clk]
-        continue
-    }
-    foreach subtree [register_subtrees [$output getNet]] {
-        lassign $subtree load pins
-        lappend groups [list "[$gate getName] [[$load getInst] getName]" [list load $load] $pins $branch_lead clk]
-    }
-}
-# The free-running registers are spread over the band, so each leaf
-# buffer of their trees is a group of its own. Their registers arrive
-# about 1.5 ns before the aim, and most of that delay is put once after
-# each tap, as a group of all the tap's registers, ahead of the leaf
-# groups, which then take only the rest. These chains never stop with the
-# clock gates. In run 011 each leaf group had a chain of its own, 233
-# delay buffers in all, and shared they came to 56, which took 0.40 mW
-# off the idle power (run 012).
-foreach name [array names tap_net clk_free_*] {
-    set tap [$block findInst $name]
-    lassign [subtree $tap_net($name)] pins gated
-    lappend groups [list $name [list driver [$tap findITerm X]] $pins 0.0 clk]
-    foreach leaf [leaf_buffers $tap_net($name)] {
-        lassign $leaf input pins
-        lappend groups [list "$name [[$input getInst] getName]" [list load $input] $pins 0.0 clk]
-    }
-}
+# Tap groups take most of the free-running registers' delay once, ahead
+# of their leaf groups, which then take only the rest. These chains never
+# stop with the clock gates. In run 011 each leaf group had a chain of its
+# own, 233 delay buffers in all, and shared they came to 56, which took
+# 0.40 mW off the idle power (run 012).
+set groups [clock_groups]
 
 # The latest sink of any group before delays sets the aim, since the
 # insertion delay limit is on the latest sink. A clk group is judged by its
@@ -918,6 +800,32 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_wires -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
+
+# The macros' input pins get a buffer of their own at the pin where their
+# slew here exceeds macro_pin_slew. Their routed wires are longer than this
+# estimate at the crowded pin edges: with repeaters every 600 um,
+# u_offset/u_macro/A_MEN read 0.474 ns here and 0.64 ns routed against its
+# 0.6 ns limit, and seven data pins missed by up to 0.03 ns (run 027e).
+set macro_pin_slew 0.42
+set pin_buffers 0
+estimate_parasitics -placement
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram" u_*/u_macro] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_property $pin slew_max] <= $macro_pin_slew} continue
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] macro_pin_buffer_$pin_buffers]
+    set buffered [odb::dbNet_create $block macro_pin_net_$pin_buffers]
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $buffered
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr pin_buffers
+}
+utl::info FLW 66 "$pin_buffers macro input pins given a buffer of their own"
 detailed_placement
 check_placement -verbose
 global_connect

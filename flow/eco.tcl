@@ -21,6 +21,7 @@
 # repair session reads them.
 set both_corners 1
 source flow/load.tcl
+source flow/clock_groups.tcl
 
 read_db $design/6_route.odb
 set ::clock_tree_built 1
@@ -68,12 +69,6 @@ lassign [misses "routed"] slew cap setup hold
 # the touched nets again, against release 1.0's +0.099 ns.
 set setup_margin 0.15
 
-if {$hold >= 0 && $setup >= $setup_margin} {
-    utl::info FLW 62 "no hold miss and setup above the margin: the routed database passes unchanged"
-    file copy -force $design/6_route.odb $design/6_eco.odb
-    exit
-}
-
 # Cells and their places before the repair, and each net's pins.
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -81,6 +76,75 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# ============================================================================
+# Clock latency
+# ============================================================================
+# The clock tree stage balances its groups on placement estimates, which
+# read some branches up to 0.3 ns off the routed extraction (run 022). Here
+# the groups are balanced again on the extracted wires, towards a skew
+# goal rather than zero skew, so that few buffers are added: a clk group
+# whose earliest sink arrives more than skew_goal before the latest sink of
+# the design gets a delay buffer at its point each round, while its latest
+# sink stays below that aim less latency_margin (and its lead). Delays are
+# only added, so the insertion delay stays where the routed tree put it,
+# and a buffer that takes its group past the aim is taken out again. The
+# goal sits 0.06 ns inside the release's skew of 0.454 ns, because the
+# sign-off extraction read run 023's skew 0.035 ns above this stage's own.
+set skew_goal      0.39
+set latency_margin 0.02
+lassign [clock_figures "routed"] routed_insertion routed_skew
+set delay_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_delay_([0-9]+)$} [$inst getName] -> index]} {
+        set delay_count [expr {max($delay_count, $index)}]
+    }
+}
+set delays_of [dict create]
+set groups [lmap group [clock_groups] {
+    if {[lindex $group 4] ne "clk"} continue
+    set group
+}]
+set aim $routed_insertion
+set added 0
+foreach round {1 2 3 4 5 6 7 8} {
+    set changes 0
+    foreach group $groups {
+        lassign $group name point pins lead clock
+        set arrivals [lmap pin $pins {arrival $pin}]
+        set late [tcl::mathfunc::max {*}$arrivals]
+        set early [tcl::mathfunc::min {*}$arrivals]
+        if {![info exists start($name)]} {
+            set start($name) $late
+        }
+        set count [expr {[dict exists $delays_of $name] ? [llength [dict get $delays_of $name]] : 0}]
+        set step [expr {$count ? max(0.05, ($late - $start($name)) / $count) : 0.10}]
+        set room [expr {$aim - $latency_margin - $lead - $late}]
+        set need [expr {$aim - $skew_goal - $early}]
+        if {$room < 0 && $count} {
+            remove_delays $name 1
+            incr added -1
+            incr changes
+        } elseif {$need > 0 && $room >= $step} {
+            add_delays $name $point 1
+            incr added
+            incr changes
+        }
+    }
+    if {!$changes} break
+}
+utl::info FLW 73 [format "%d delay buffers added towards a skew of %.2f ns below %.3f ns" $added $skew_goal $aim]
+lassign [clock_figures "balanced"] balanced_insertion balanced_skew
+
+# ============================================================================
+# Setup and hold
+# ============================================================================
+lassign [misses "balanced"] slew cap setup hold
+if {!$added && $hold >= 0 && $setup >= $setup_margin} {
+    utl::info FLW 62 "no delay added, no hold miss and setup above the margin: the routed database passes unchanged"
+    file copy -force $design/6_route.odb $design/6_eco.odb
+    exit
+}
 if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }

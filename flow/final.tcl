@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 set both_corners 1
 source flow/load.tcl
+source flow/clock_groups.tcl
 
 read_db $design/6_eco.odb
 
@@ -36,6 +37,7 @@ set_corner_rc
 extract_corners $design/6_final_%s.spef {slow fast}
 read_spef -corner slow $design/6_final_slow.spef
 read_spef -corner fast $design/6_final_fast.spef
+clock_figures "final"
 
 set reports $design/6_final
 report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports.setup.rpt

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 set both_corners 1
 source flow/load.tcl
+source flow/clock_groups.tcl
 
 read_db $design/5_cts.odb
 set ::clock_tree_built 1
@@ -64,6 +65,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     global_route -end_incremental -congestion_report_file $design/6_grt_congestion_repair.rpt
     estimate_parasitics -global_routing
 }
+clock_figures "global route"
 
 # ============================================================================
 # Reports
