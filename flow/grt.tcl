@@ -51,15 +51,21 @@ global_connect
 # ============================================================================
 # Timing on the global routes
 # ============================================================================
-# Repair runs here only when the routes lose what the tree stage met.
+# Setup is repaired here up to setup_margin. In run 028 the routed slack of
+# the worst endpoints came 0.58 to 0.98 ns below this estimate, on long
+# wires and wide loads driven by single-drive cells (u_deconv presum,
+# u_regfile core_rdata, the read ports' taps), and the routed database
+# missed setup by 0.285 ns before the ECO stage. About ten endpoints lie
+# below the margin here.
+set setup_margin 0.9
 estimate_parasitics -global_routing
 # The command gives seconds.
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
 utl::info FLW 50 [format "global route: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < $setup_margin || $hold_slack < 0} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_hold 0.1
     detailed_placement
     global_route -end_incremental -congestion_report_file $design/6_grt_congestion_repair.rpt
