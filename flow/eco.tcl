@@ -63,11 +63,13 @@ proc misses {label} {
 
 lassign [misses "routed"] slew cap setup hold
 
-# Setup is repaired up to setup_margin on the routed wires. In run 022 the
-# line buffer's read ports came out 1.5 ns slower routed than on the global
-# routes (-0.442 ns), and a repair to 0.05 ns left +0.013 ns after routing
-# the touched nets again, against release 1.0's +0.099 ns.
-set setup_margin 0.15
+# Setup and hold are repaired up to their margins on the routed wires, so
+# that sign-off keeps release 1.1's +0.170 ns of setup and +0.082 ns of
+# hold. In run 022 a setup repair to 0.05 ns left +0.013 ns after the
+# touched nets were routed again, and run 028's routed database held
+# +0.075 ns of hold, which a hold margin of 0.05 ns left as it was.
+set setup_margin 0.20
+set hold_margin  0.10
 
 # Cells and their places before the repair, and each net's pins.
 set before [dict create]
@@ -140,7 +142,7 @@ lassign [clock_figures "balanced"] balanced_insertion balanced_skew
 # Setup and hold
 # ============================================================================
 lassign [misses "balanced"] slew cap setup hold
-if {!$added && $hold >= 0 && $setup >= $setup_margin} {
+if {!$added && $hold >= $hold_margin && $setup >= $setup_margin} {
     utl::info FLW 62 "no delay added, no hold miss and setup above the margin: the routed database passes unchanged"
     file copy -force $design/6_route.odb $design/6_eco.odb
     exit
@@ -148,7 +150,7 @@ if {!$added && $hold >= 0 && $setup >= $setup_margin} {
 if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
-repair_hold 0.05
+repair_hold $hold_margin
 detailed_placement
 
 # Every net on a cell that is new, moved or of another master loses its
