@@ -65,10 +65,12 @@ lassign [misses "routed"] slew cap setup hold
 
 # Setup and hold are repaired up to their margins on the routed wires, so
 # that sign-off keeps release 1.1's +0.170 ns of setup and +0.082 ns of
-# hold. In run 022 a setup repair to 0.05 ns left +0.013 ns after the
-# touched nets were routed again, and run 028's routed database held
-# +0.075 ns of hold, which a hold margin of 0.05 ns left as it was.
-set setup_margin 0.20
+# hold. Routing the touched nets again takes back part of the repair: in
+# run 022 a repair to 0.05 ns left +0.013 ns, and in run 029 a repair to
+# 0.20 ns (two pin swaps, +0.226 ns on the repair's estimate) left
+# +0.151 ns at sign-off. Run 028's routed database held +0.075 ns of hold,
+# which a hold margin of 0.05 ns left as it was.
+set setup_margin 0.35
 set hold_margin  0.10
 
 # Cells and their places before the repair, and each net's pins.
