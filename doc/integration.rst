@@ -8,7 +8,7 @@ Embroidery-MSR integration notes
 ``msr`` is a hard block of one flat level on IHP SG13G2. It takes raw pixels
 at its west edge, sends the sharpened 128x128 frame at its east edge, and is
 configured, tested and clocked through a pin channel on its north edge. The
-figures in these notes come from run 023 (release 1.1, commit 9a01d7a)
+figures in these notes come from run 030 (release 1.2, commit 1fe1a25)
 unless a table says otherwise. The ports and their protocols are given in the interface
 description, and the design in the specification.
 
@@ -78,14 +78,17 @@ formatter should be clocked at about that mean arrival at the same corner.
 Corner                  Insertion  Skew      Macro ``A_CLK``   Port registers,
                                                                ``clk`` / ``pclk``
 ======================  =========  ========  ================  ===================
-Slow, 1.08 V, 125 C     2.650 ns   0.470 ns  2.196 to 2.332    2.257 / 1.982 ns
-Typical, 1.20 V, 25 C   1.632 ns   0.243 ns  1.388 to 1.466    1.426 / 1.238 ns
-Fast, 1.32 V, -40 C     1.055 ns   0.126 ns  0.938 to 0.983    0.953 / 0.829 ns
+Slow, 1.08 V, 125 C     2.494 ns   0.256 ns  2.336 to 2.399    2.267 / 1.971 ns
+Typical, 1.20 V, 25 C   1.580 ns   0.155 ns  1.490 to 1.520    1.434 / 1.237 ns
+Fast, 1.32 V, -40 C     1.070 ns   0.128 ns  1.006 to 1.039    0.961 / 0.837 ns
 ======================  =========  ========  ================  ===================
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew at the slow corner. The
 macros' clock pins are scheduled about 0.05 ns ahead of the registers that
-capture their data.
+capture their data. Release 1.1 had 2.650 ns of insertion and 0.470 ns of
+skew at the slow corner, with the port registers at 2.257 / 1.982 ns, so a
+chip that balanced its port registers to release 1.1 must move them about
+0.01 ns.
 
 4 Port budgets
 ==============
@@ -176,21 +179,22 @@ no pixels over 20,000 cycles.
 ======  =========  ====================  ============  ==========  ===========
 Load    Corner     Standard cells, mW    Macros, mW    Total, mW   Cells/full
 ======  =========  ====================  ============  ==========  ===========
-Idle    slow       1.737                 0.031         1.768       12.1%
-Half    slow       11.540                0.689         12.229      80.4%
-Full    slow       14.361                0.719         15.081      100.0%
-Idle    typical    2.060                 0.005         2.064       11.9%
-Half    typical    13.847                0.901         14.747      80.3%
-Full    typical    17.242                0.934         18.176      100.0%
+Idle    slow       1.913                 0.031         1.944       13.7%
+Half    slow       11.282                0.689         11.971      80.6%
+Full    slow       14.001                0.719         14.721      100.0%
+Idle    typical    2.291                 0.005         2.296       13.6%
+Half    typical    13.538                0.901         14.438      80.6%
+Full    typical    16.806                0.934         17.740      100.0%
 ======  =========  ====================  ============  ==========  ===========
 
 The limits apply to standard cells at the slow corner: idle at most 15% and
-half load at most 82% of full load. The six macros take 4.8% of the block's
-power at full load at the slow corner and 5.1% at the typical corner.
-Release 1.0 took 18.87 mW of standard-cell power at full load at the slow
-corner (23.13 mW typical), with idle at 9.3% and half load at 81.5%.
+half load at most 82% of full load. The six macros take 4.9% of the block's
+power at full load at the slow corner and 5.3% at the typical corner.
+Release 1.1 took 14.36 mW of standard-cell power at full load at the slow
+corner (17.24 mW typical), with idle at 12.1% and half load at 80.4%, and
+release 1.0 18.87 mW (23.13 mW typical), 9.3% and 81.5%.
 
-Static IR drop at full load is at most 0.065% (0.71 mV, on VDD) of the
+Static IR drop at full load is at most 0.046% (0.50 mV) of the
 1.08 V slow-corner supply per rail, with the block's grid fed at every TopMetal1 pin shape. It
 excludes the chip's own grid above the block, and the chip's budget of 3% per
 rail must cover both.

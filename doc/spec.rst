@@ -532,7 +532,23 @@ registers of one part of the gate's area, halved along the longer side until
 no copy has more than 64, and a copied gate gets at least one part for every
 600 um of its registers' box (52 copies). Every register keeps the gated
 clock of its own enable. Delay buffers then balance the groups up to 0.05 ns
-below the latest group's latest register, never past it.
+below the latest group's latest register, never past it. The stage times
+the clock wires with the fitted clock estimate of section 11.3, so no
+branch carries a fixed correction.
+
+A leaf buffer whose registers lie more than 300 um from it gets a copy at
+each group of the far registers, on the same input net, so that those
+registers stay at the same tree level. Without it the interleaver's field
+registers hung 760 um from their leaf buffer, whose net carried 173 fF, and
+had the worst clock slew of release 1.1.
+
+The ECO stage balances the groups again on the routed extraction. A group
+whose earliest sink arrives more than 0.39 ns before the latest sink of the
+design gets delay buffers at its point, one a round, while its own latest
+sink stays 0.02 ns below that latest sink. Delays are only added there, so
+the insertion delay stays where the routed tree put it. The goal sits
+0.06 ns inside the skew of release 1.2's target, because the sign-off
+extraction read run 023's skew 0.035 ns above the ECO stage's own.
 
 The tree builder stops splitting a net once it has no more loads than its
 cluster size, however far apart they are. Where a tree buffer's loads lie
@@ -1025,6 +1041,13 @@ the six macros, 2,204,148 um2 in all. The outline follows from it as below.
    die    = (2,580.00 + 2 x 10.08) x (1,614.06 + 2 x 11.34)
           = 2,600.16 x 1,636.74 um         = 4,255,786 um2
 
+The frozen RTL of release 1.1 synthesizes to 45,616 cells with the six
+macros, 2,305,961 um2 in all, which is a 55.4% start on the same core. The
+outline is kept: the die area is a locked limit of the block (4,255,786
+um2), the chip's floorplan holds the block's abstract, and the repair,
+clock and hold cells of release 1.2 bring the final utilization back to
+about that of release 1.0 (section 12).
+
 The core is wider than the 2,563.4 um that the north row needs, so the pins
 keep the two-track pitch. The channel is 2,580.00 - 3 x 784.48 - 40 =
 186.56 um wide and gives 194 slots on each of Metal2 and Metal4, 388 in all
@@ -1131,6 +1154,32 @@ rail to TopMetal1 through a Metal5 strap and stops with PDN-0179 (run 013).
 No shape is drawn on TopMetal2, which belongs to the chip. Signals route on
 Metal1 to Metal5.
 
+10.5 Line buffer fence
+----------------------
+
+The updater's line buffer (2,048 flops and 128 word gates), its two
+128-to-1 read ports with the pointers, and the tap registers are placed in
+one fence for global placement. The fence's members are found from the
+netlist: every register of the line buffer, the pointers and the taps, and
+every logic cell in the fan-in of the tap registers back to a register
+(9,453 cells, 210,830 um2 on the netlist of release 1.1). The fence lies
+over the offset map, from 20 um inside its west edge to 65 um short of its
+east edge, and starts six rows above the map's halo, which are left to the
+capture registers and the macro gate. Its height holds the members at 55%
+(30 to 730 um by 389 to 937 um). The sums, the tap shift registers and the
+corrector lie north and east of it.
+
+The fence guides global placement only. It is taken off before repair and
+legalization, so repair, hold and clock buffers may stand among its cells,
+and later stages treat them like any other. Left free, the placer spread
+these cells over 1,600 x 440 um at about 30% density, and the read ports'
+data nets ran 170 to 240 um on Metal5 (run 025).
+
+The BIST read path, the north pins' wires and the empty east of the band
+are left to the placer. Their repeaters fell with the repeater spacing of
+600 um (from 2,024, 2,436 and 7,754 long-wire buffers in run 023 to 861,
+1,786 and 3,192 on candidate 027e's global routes).
+
 11 Timing budgets
 =================
 
@@ -1196,6 +1245,32 @@ With one lane a 2:1 multiplexer, which picks the even or the odd window rows
 and whose select drives 400 bits, sits on the same path, so that path must be
 checked again at the first placement with ``LANES`` = 1.
 
+11.3 Wire estimates
+-------------------
+
+The placement estimate and the global-route estimate are fitted to the
+routed extraction of run 023, where the platform's values read the read
+ports 1.5 ns fast and the deconvolution's clock branch 0.19 ns slow
+(runs 025 and 027). The global route takes each layer's capacitance from
+the fit over single-layer nets, and the clock wires of both estimates take
+the resistance and capacitance whose arrivals came nearest the routed clock.
+Both are given below.
+
+==============================  ==================  ==================
+Estimate                        Platform            Fitted
+==============================  ==================  ==================
+Metal2, fF/um                   0.169               0.068
+Metal3, fF/um                   0.183               0.134
+Metal4, fF/um                   0.166               0.157
+Metal5, fF/um                   0.086               0.183
+Clock wire, ohm/um              2.49                0.746
+Clock wire, fF/um               0.145               0.174
+==============================  ==================  ==================
+
+Metal5 lies under the TopMetal1 straps, which cover the core, and carries
+the most capacitance a micron. The values are typical and scale by corner
+as above. Signal wires at placement keep the platform's estimate.
+
 12 Size
 =======
 
@@ -1221,33 +1296,36 @@ placed cell count, ties included, is nearest 31,000. By this rule
 the run records.
 
 The final layout at ``LANES`` = 1 holds the placed cells below, counted by
-``scripts/cell_count.tcl`` on the final database of run 023 (release 1.1).
-Fill cells and the six macros are not counted. Release 1.0's counts (run
-016) are given beside them.
+``scripts/cell_count.tcl`` on the final database of run 030 (release 1.2).
+Fill cells and the six macros are not counted. Release 1.1's counts (run
+023) and release 1.0's (run 016) are given beside them.
 
-================================================  ======  ============  ======
-Part                                              Cells   Area, um2     1.0
-================================================  ======  ============  ======
-Logic from synthesis, 7,136 flops included        36,158  753,600       28,424
-Repair buffers (wires, fanout, ports)             17,506  225,488       14,429
-Hold buffers (delay cells)                        716     11,692        745
-Clock tree buffers                                3,929   66,955        3,406
-Clock gates                                       233     7,187         131
-Tie cells                                         899     6,525         871
-Antenna diodes                                    110     599           75
-Total                                             59,551  1,072,045     48,081
-================================================  ======  ============  ======
+================================================  ======  ============  ======  ======
+Part                                              Cells   Area, um2     1.1     1.0
+================================================  ======  ============  ======  ======
+Logic from synthesis, 7,136 flops included        36,158  753,617       36,158  28,424
+Repair buffers (wires, fanout, ports)             9,848   114,349       17,506  14,429
+Hold buffers (delay cells)                        663     10,827        716     745
+Clock tree buffers                                4,106   69,357        3,929   3,406
+Clock gates                                       232     7,156         233     131
+Tie cells                                         899     6,525         899     871
+Antenna diodes                                    426     2,319         110     75
+Total                                             52,332  964,149       59,551  48,081
+================================================  ======  ============  ======  ======
 
 The logic alone is 36,158 cells against the estimate of 31,000. Release 1.1
 added about 7,700 logic cells, most of them the line buffer's two read
-ports (128-to-1 multiplexers of 16 bits), and about 3,100 repair buffers on
-their select and data nets. Most of the excess over the estimate is repair
-buffers: the die is 2.6 mm wide, the north pins' wires run more than 300 um
-to the band, and the kit's fanout limit of 8 binds every net. The estimate
-allowed 3,500 cells for clock gates, buffers and repair, where the layout
-holds 23,393. The outline of release 1.0 is kept, and the final
-utilization, cells and macros over the core, is 63.8% (60.8% in release
-1.0).
+ports (128-to-1 multiplexers of 16 bits). Most of the excess over the
+estimate is buffers: the die is 2.6 mm wide, the north pins' wires and the
+BIST buses run more than 600 um to the band and across it, and the kit's
+fanout limit of 8 binds every net. In release 1.2 the repair buffers fell
+from 17,506 to 9,848, since each repair stage no longer splits wires at
+300 um and the line buffer is placed compact (runs 025 and 027). The
+longer wires left more antenna violations at global route, which took 426
+diodes. The estimate allowed 3,500 cells for clock gates, buffers and
+repair, where the layout holds 16,174. The outline of release 1.0 is kept,
+and the final utilization, cells and macros over the core, is 61.2%
+(63.8% in release 1.1, 60.8% in release 1.0).
 
 13 Power
 ========
@@ -1318,6 +1396,12 @@ both rates, and the rest lies in the port gate's clock, the pixel valid
 nets, which switch in every cycle at half rate, and the offset map's port
 logic, whose accesses run back to back at full load and stand apart at half
 rate (runs 018 to 021).
+
+Release 1.2's final layout (run 030) gives 14.00 mW at full load, idle at
+13.7% and half rate at 80.6%. Full load fell by 0.36 mW, most of it in the
+repair buffers (2.21 to 1.47 mW), while idle rose by 0.18 mW to 1.91 mW,
+so the idle share grew and half rate rose by 0.2 points. With idle at
+13.7%, equal cost per pixel would give 79.1%.
 
 13.2 IR drop
 ------------
