@@ -23,3 +23,15 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 022_full_run,09c0bcf,GDS and views in a scratch clone (partial sign-off PASS),0.120,0.000,0.066,0,0,2656020
 023_release11,9a01d7a,GDS and SIGNOFF PASS (--record),0.170,0.000,0.082,0,0,2655722
 024_release11,0d2a15a on the build of 9a01d7a,SIGNOFF PASS at the release bars,0.170,0.000,0.082,0,0,2655722
+025_correlation,aef71aa on the build of 9a01d7a,analysis of run 023's databases (no layout),0.123 at global route / -0.389 routed,not recorded,not recorded,0,not routed again,2655722
+026_clock_slew,406f166 with flow/cts.tcl changed (landed in 5f31da9),routed from run 023's scan database (no ECO or sign-off),not recorded,not recorded,not recorded,0,0,not recorded
+027a_candidates,406f166 with the fence and the ECO latency balance (scratch clone),ECO stage's repair (routed setup before ECO),-0.233,not recorded,0.063,0,not recorded,2648135
+027b_candidates,406f166 with the ECO latency balance (scratch clone),final stage on run 023's routed database,0.000 or better,0.000,not recorded,0,not recorded,not recorded
+027c_candidates,406f166 with pre-placement buffering (scratch clone),detailed placement,0.000,0.000,not recorded,not routed,not routed,not recorded
+027e_candidates,406f166 with the fence; 600 um; fitted layer capacitance (scratch clone),ECO stage's repair (routed setup before ECO),0.039,not recorded,0.046,0,not recorded,2550476
+027f_candidates,027e with 1500 um (scratch clone),detailed routing (stopped),0.328 at global route,not recorded,-0.107 at global route,0,not recorded,2521170
+027g_candidates,027e with the fitted clock estimate (scratch clone),detailed routing (stopped),0.274 at global route,not recorded,-0.032 at global route,0,not recorded,2544242
+028_release12,5f31da9,final stage (stopped; routed setup before ECO),-0.285,not recorded,0.075,0,0,not recorded
+029_release12,402609b,GDS and views; sign-off stopped after slack,0.151,0.000,0.099,0,0,2547160 at global route
+030_release12,1fe1a25 (ECO stage onward on run 029's build),GDS and SIGNOFF PASS (--record),0.336,0.000,0.098,0,0,2547825
+031_release12,b8bd4d7 on the build of 1fe1a25,SIGNOFF PASS at the release bars,0.336,0.000,0.098,0,0,2547825

@@ -8,7 +8,7 @@ it with a 5x5 Wiener kernel. The block is one flat level, `msr`, on IHP
 SG13G2 at 103 MHz, with six 1024x64 SRAM macros, one deconvolution lane
 (`LANES` = 1) and an APB4 register file.
 
-![Floorplan by unit, run 023 (release 1.1)](runs/023_floorplan.png)
+![Floorplan by unit, run 030 (release 1.2)](runs/030_floorplan.png)
 
 The macros sit in two rows of three, gain map and phase banks 0 and 1 to the
 north, offset map and phase banks 2 and 3 to the south, with their pins
@@ -19,104 +19,120 @@ standard cells by unit; the routed layout is in the run records.
 
 ## Status
 
-**Release 1.1** is the layout of commit 9a01d7a, the frozen RTL of
-commit a6d783c (RTL freeze of 1.1 declared in 09c0bcf) with the flow of
-9a01d7a. It is release 1.0 with the power change of the specification's
-section 9.1: the front end moves in pixel steps, the updater's line buffer
-is an addressed store of 128 words with a gate a word, and the corrector's
-map words are double-buffered. Its build was made in the project's own checkout beside the locked
-limits and the locked testbench, with the build folder emptied first: `make
-views THREADS=8` rebuilt every stage, the views were committed (81b6ceb),
-and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` found every stage up to
-date and judged that build. Run 023 ends in **SIGNOFF PASS msr** (31 checks
-passed, `lock` and the RTL `faults` judged, frozen, levels and record not
-applicable), and every own script passed. Run 024, the release run on the same build (`--release`, nothing open,
-the five layout faults planted as well), ends in **SIGNOFF PASS msr** with 32
-checks passed, `faults` 9 of 9 and `record` 20 of 20, and frozen and levels
-not applicable. `tb/pending` is empty. The commits after
-9a01d7a add the views, the recorded figures and documents, none of which a
-stage reads. Every figure below comes from run 023 unless the table says
-otherwise (`runs/023_release11.rst`).
+**Release 1.2** is the layout of commit 1fe1a25: the frozen RTL of release
+1.1 (commit a6d783c) with the flow of 1fe1a25. It changes no RTL and keeps
+the outline, and works on the closure of the layout. In release 1.1 the
+line buffer's read ports lost 1.5 ns between the global routes and the
+routed wires, so setup rested on the ECO stage, the clock balance carried
+fixed corrections, and 29% of the placed cells were repair buffers. The
+causes were found first (runs 025 to 027): the global-route estimate read
+Metal5 at half its extracted capacitance, the clock wire estimate carried
+the platform's Metal2-like resistance where the long clock wires route on
+Metal4 and Metal5, the placer spread the line buffer over 1,600 x 440 um,
+and every repair split wires at 300 um. Release 1.2 fences the line buffer
+over the offset map for global placement, fits both estimates to the
+extraction, repeats wires every 600 um, repairs setup at global route up to
+0.9 ns (the correlation gap that remains), copies a leaf buffer at far
+registers, gives each macro input pin a buffer where its slew would run
+high, and balances the clock again on the routed extraction in the ECO
+stage (the specification, sections 6.5, 10.5 and 11.3).
 
-**Release 1.0** stays buildable at commit dfebea0 (its figures are in
-`runs/016_release.rst`; the locked testbench of 1.1 is the one that signed
-it off). RTL freeze of 1.0 was declared at 5f3463d, and the outline follows
-from it (a core of 2,580.00 x 1,614.06 um, a die of 2,600.16 x 1,636.74 um =
+Its build was made in the project's own checkout beside the locked limits
+and the locked testbench, with the build folder emptied first. Run 029
+rebuilt every stage with `make views THREADS=8`; its sign-off was stopped
+when the slack check read setup +0.151 ns, the ECO stage's setup margin was
+raised, and run 030 rebuilt the ECO stage onward on the same build (every
+earlier stage up to date by its content hash). The views were committed
+(577ed7f), and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` found every
+stage up to date and judged that build. Run 030 ends in **SIGNOFF PASS msr**
+(31 checks passed, `lock` and the RTL `faults` judged, frozen, levels and
+record not applicable), and every own script passed. Run 031, the release
+run on the same build (`--release`, nothing open, the five layout faults
+planted as well, 48 minutes), ends in **SIGNOFF PASS msr** with 32 checks
+passed, `faults` 9 of 9 and `record` 20 of 20, and frozen and levels not
+applicable.
+`tb/pending` is empty. The commits after 1fe1a25 add the views, the
+recorded figures and documents, none of which a stage reads. Every figure
+below comes from run 030 unless the table says otherwise
+(`runs/030_release12.rst`).
+
+**Release 1.1** stays buildable at commit 9a01d7a (`runs/023_release11.rst`)
+and **release 1.0** at commit dfebea0 (`runs/016_release.rst`); the locked
+testbench of 1.1 signed off both. RTL freeze of 1.0 was declared at 5f3463d
+and of 1.1 at 09c0bcf (RTL of a6d783c). The outline follows from the freeze
+of 1.0 (a core of 2,580.00 x 1,614.06 um, a die of 2,600.16 x 1,636.74 um =
 4,255,786 um2, 323 north pins in 388 slots of a 186.56 um channel; the
-specification, section 10.1). Release 1.1 keeps that outline.
+specification, section 10.1). The frozen RTL of 1.1 starts at 55.4% on it,
+and it is kept because the die area is locked and the chip holds the
+block's abstract.
 
-The release's own power targets (the specification, section 13.1) are
-measured by `scripts/power.py` on the final layout at the slow corner:
+The release's own targets, measured as in run 023 (sign-off, the own
+scripts, `scripts/cell_count.tcl`, `scripts/repair_buffers.tcl` and the
+flow's own logs):
 
-| Figure | Release 1.0 (run 016) | Target of 1.1 | Release 1.1 (run 023) |
+| Figure | Release 1.1 (run 023) | Target of 1.2 | Release 1.2 (run 030) |
 |---|---|---|---|
-| Full-load standard-cell power | 18.87 mW | at most 15.0 mW | **14.36 mW**, met |
-| Half rate against full load | 81.5% | at most 80% | **80.4%**, missed by 0.4 points |
-| Idle against full load | 9.3% | at most 15% (specification) | **12.1%**, met |
+| Setup, func, slow, routed, before the ECO stage | -0.389 ns | at least -0.10 ns | **+0.148 ns**, met |
+| Setup, func, slow, final (sign-off) | +0.170 ns | at least +0.170 ns | **+0.336 ns**, met |
+| Hold, fast, final, both modes (sign-off) | +0.082 ns | at least +0.082 ns | **+0.098 ns**, met |
+| Core clock skew, slow | 0.470 ns | at most 0.454 ns | **0.256 ns**, met |
+| Core clock insertion delay, slow | 2.650 ns | at most 2.650 ns | **2.494 ns**, met |
+| Clock slew at register pins, typical (sign-off `clocks`) | 133.7 ps | at most 120 ps | **118.6 ps**, met; 191.1 ps at the slow corner |
+| Repair buffers | 17,506 | at most 14,429 | **9,848**, met |
+| Full-load standard-cell power, slow | 14.36 mW | at most 14.36 mW | **14.00 mW**, met |
+| Half rate against full load | 80.4% | at most 80.4% | **80.6%**, missed by 0.2 points |
+| Idle against full load | 12.1% | at most 15% | **13.7%**, met |
 
-The half-rate target is a listed miss after three attempts (runs 018 to
-021, `runs/018_power_candidates.rst`): the stepped front end with the
-addressed line buffer (80.6% at global route), word gates enabled by the
-write pointer alone with the next-word and flight gates off the port root
-(80.4%), and the input register behind gates (80.2%, but its gates at the
-west edge made the latest clock branch, 2.864 ns, and it was not taken). The
-step root and its gates now pass the same clock edges per pixel at both
-rates (1.017), where release 1.0's root passed 1.98 times as many at half
-rate. With idle at 12.1%, equal cost per pixel gives 78.7%; the rest is the
-port gate's clock (1.73 times the edges per pixel at half rate, on its 16
-flops), the pixel valid nets, which switch in every cycle at half rate, and
-the offset map's port logic, whose accesses run back to back at full load
-and stand apart at half rate. Full load fell by 4.5 mW, so idle, which did
-not fall, is a larger share of it.
+The half-rate figure is missed with one attempt, this layout; the three
+attempts that a listed miss needs were not made in this release, so it
+stays open. Full load fell by 0.36 mW, most of it in the repair buffers
+(2.21 to 1.47 mW), while idle rose by 0.18 mW, all of it in the clock
+network that runs in idle (clock buffers 0.534 to 0.655 mW, clock nets
+0.575 to 0.644 mW): the idle share grew from 12.1 to 13.7%, and with it the
+half rate. Equal cost per pixel would now give 79.1%. Which always-on
+clock cells grew was not traced. The skew now has 0.344 ns of margin to
+its limit, which a next attempt can trade for fewer always-on delay
+buffers.
 
-The other targets of the specification, and release 1.0's margins, against
-release 1.1:
+The targets of the specification, against releases 1.0 and 1.1:
 
-| Target (specification) | Limit | Release 1.0 (run 016) | Release 1.1 (run 023) | Source |
-|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 9.71 ns | setup +0.099 ns | setup +0.170 ns (func, slow); shift +6.134 ns | sign-off `slack` |
-| Hold, fast corner | 0 ns | +0.064 ns | +0.082 ns in both modes | sign-off `slack` |
-| Core clock insertion delay, slow corner | 2.7 ns | 2.656 ns | 2.650 ns (macro `A_CLK` 2.196 to 2.332 ns) | `scripts/clock_tree.tcl` |
-| Core clock skew, slow corner | 0.6 ns | 0.454 ns | 0.470 ns over 6,977 sinks, macro clock pins included | as above |
-| Clock slew at register clock pins, typical corner | 150 ps | 105.5 ps | 133.7 ps | sign-off `clocks` |
-| Core flops behind clock gates | 90% | 98.4% | 98.4% (113 free-running of 6,971) | `scripts/gating_share.py` |
-| Last beat after subframe 3's last pixel, one lane | 12,800 cycles | 12,440 cycles | 12,440 cycles | sign-off `bench` |
-| Static IR drop per rail | 3% | 0.071% VSS, 0.046% VDD | 0.060% VSS, 0.065% VDD (grid fed over all TopMetal1 pin shapes) | sign-off `ir` |
-| Die area (outline goal of RTL freeze) | 4,255,786 um2 | 4,255,786 um2 | 4,255,786 um2 | sign-off `goals` |
-| Utilization, cells and macros over the core | 53% at the start | 57.4% placed, 60.8% final | 60.1% placed, 63.8% final | `scripts/utilization.tcl` |
-| Planned size | 31,000 placed cells | 48,081 | 59,551 placed cells, of which 36,158 logic (the specification, section 12) | `scripts/cell_count.tcl`, sign-off `size` |
-| DRC, LVS, routing, antennas | no marker | 0 markers, LVS pass | 0 markers (kit's main rules, 590 rules), LVS pass, 0 router violations, 0 antenna nets | sign-off |
-| Equivalence, structure, crossings | pass | pass | pass (545 crossings, 2 entries taken on their reason) | sign-off |
-| Line and branch coverage | 90% | 98.1%, 98.7% | 98.2% lines, 98.9% branches | sign-off `coverage` |
-| Mutants caught | 85% | 90% (27 of 30) | 93% (28 of 30; control 20 of 20) | sign-off `mutants` |
-
-Setup, hold and the insertion delay keep or improve release 1.0's margins.
-The skew margin moved from 146 to 130 ps: the clock tree stage balances on
-placement estimates, on which the deconvolution branch reads about 0.3 ns
-later than on the routed wires (run 022), so its registers now arrive first
-(2.180 ns) and the front end's line buffer last (2.650 ns). A correction of
-0.10 ns in the balance took the routed skew from 0.484 to 0.470 ns. A
-scratch run with 0.15 ns read 0.416 ns on the own extraction (0.445 ns for
-run 023 read the same way) but left setup at +0.068 ns; it is not part of
-this release (`runs/023_release11.rst`, section 6). The clock slew at the register pins rose
-to 133.7 ps, on the interleaver's field registers.
+| Target (specification) | Limit | Release 1.0 (run 016) | Release 1.1 (run 023) | Release 1.2 (run 030) | Source |
+|---|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV | 9.71 ns | setup +0.099 ns | setup +0.170 ns | setup +0.336 ns (func, slow); shift +5.926 ns | sign-off `slack` |
+| Hold, fast corner | 0 ns | +0.064 ns | +0.082 ns | +0.098 ns in both modes | sign-off `slack` |
+| Core clock insertion delay, slow corner | 2.7 ns | 2.656 ns | 2.650 ns | 2.494 ns (macro `A_CLK` 2.336 to 2.399 ns) | `scripts/clock_tree.tcl` |
+| Core clock skew, slow corner | 0.6 ns | 0.454 ns | 0.470 ns | 0.256 ns over 6,977 sinks, macro clock pins included | as above |
+| Clock slew at register clock pins, typical corner | 150 ps | 105.5 ps | 133.7 ps | 118.6 ps | sign-off `clocks` |
+| Core flops behind clock gates | 90% | 98.4% | 98.4% | 98.4% (113 free-running of 6,971) | `scripts/gating_share.py` |
+| Last beat after subframe 3's last pixel, one lane | 12,800 cycles | 12,440 cycles | 12,440 cycles | 12,440 cycles | sign-off `bench` |
+| Idle and half load against full load, slow corner | 15%, 82% | 9.3%, 81.5% | 12.1%, 80.4% | 13.7%, 80.6% (full 14.00 mW) | `scripts/power.py` |
+| Static IR drop per rail | 3% | 0.071% VSS, 0.046% VDD | 0.060% VSS, 0.065% VDD | 0.046% (0.50 mV), grid fed over all TopMetal1 pin shapes | sign-off `ir` |
+| Die area (outline goal of RTL freeze) | 4,255,786 um2 | 4,255,786 um2 | 4,255,786 um2 | 4,255,786 um2 | sign-off `goals` |
+| Utilization, cells and macros over the core | 53% at the start | 57.4% placed, 60.8% final | 60.1% placed, 63.8% final | 58.4% placed, 61.2% final | `scripts/utilization.tcl` |
+| Planned size | 31,000 placed cells | 48,081 | 59,551 | 52,332 placed cells, of which 36,158 logic and 9,848 repair buffers (the specification, section 12) | `scripts/cell_count.tcl`, sign-off `size` |
+| DRC, LVS, routing, antennas | no marker | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers (kit's main rules), LVS pass, 0 router violations, 0 antenna nets | sign-off |
+| Equivalence, structure, crossings | pass | pass | pass | pass (545 crossings) | sign-off |
+| Line and branch coverage | 90% | 98.1%, 98.7% | 98.2%, 98.9% | 98.2% lines, 98.9% branches | sign-off `coverage` |
+| Mutants caught | 85% | 90% (27 of 30) | 93% (28 of 30) | 93% (28 of 30; control 20 of 20) | sign-off `mutants` |
 
 Closed: the specification, the reference model and the locked testbench; the
 RTL at full size and its freeze for 1.1 with the design review of the change
-(`doc/design_review.rst`, section 5); the floorplan, power grid, placement,
-scan (eight chains, shift simulated through every chain), the clock tree,
-global and detailed routing, antenna repair, the ECO stage (which repaired
-setup on the routed wires in runs 022 and run 023), fill, GDS, the hand-off
-views (`make views`, checked by `scripts/check_views.py`, LEF and Liberty
-committed in `views/` and held to the rebuilt ones by sign-off), the
-integration notes (`doc/integration.rst`), the full sign-off in both modes
-at the slow, typical and fast corners, the faults of the project's own
-checks, and the project's own scripts.
+(`doc/design_review.rst`, section 5); the floorplan with the line buffer
+fence, power grid, placement, scan (eight chains, shift simulated through
+every chain), the clock tree with its balance on the routed extraction,
+global and detailed routing, antenna repair, the ECO stage, fill, GDS, the
+hand-off views (`make views`, checked by `scripts/check_views.py`, LEF and
+Liberty committed in `views/` and held to the rebuilt ones by sign-off),
+the integration notes (`doc/integration.rst`), the full sign-off in both
+modes at the slow, typical and fast corners, the faults of the project's
+own checks, and the project's own scripts. The antenna diode that release
+1.1 had on a clock net is gone: run 030 has none of its 426 diodes on a
+clock net, and run 026 measured the old one at 0.6 to 1.0 ps of slew and
+delay.
 
 Open, and left out:
 
-- The half-rate target of release 1.1 (80%) is missed at 80.4%, as above.
-- The skew margin of release 1.0 (146 ps) is not kept: 130 ps, as above.
+- The half-rate target of release 1.2 (80.4%) is missed at 80.6%, as above.
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false` in
   `signoff/msr.toml`), as a release run of over 10,000 cells leaves them
   out; on run 005 two of their six jobs had not finished after 70 minutes.
@@ -125,13 +141,22 @@ Open, and left out:
 
 Known weaknesses:
 
-- The setup margin rests on the ECO stage: the line buffer's read ports
-  came out 0.39 ns short on the routed wires (1.5 ns slower than on the
-  global routes in run 022), and the ECO stage repaired them to its margin
-  of 0.15 ns (61 cells, 143 nets routed again). The global-route stage does
-  not see these paths as critical.
-- The balance's correction for the deconvolution branch (0.10 ns) is a
-  fixed figure measured on run 022, not an estimate of its own.
+- The global-route estimate still reads some paths 0.4 to 1.0 ns better
+  than the routed wires (the read ports' taps, the register file's read
+  data, the lane's pre-add; run 030's correlation table), after the fit of
+  the layer capacitance. The global-route stage covers it with a setup
+  margin of 0.9 ns, a figure measured on run 028, not an estimate of its
+  own. The fitted capacitances and the clock wire estimate come from run
+  023's extraction and are not refitted by the flow.
+- Repeaters every 600 um leave longer wires, which took 426 antenna diodes
+  (110 in release 1.1), and the macro input pins need a buffer of their own
+  (102) where their routed slew would exceed the limit.
+- The worst register clock slew at the typical corner, 118.6 ps, sits on
+  the free-running macro tap (`u_phase0/read_pending`), which the leaf
+  buffer copies leave alone; it is 1.4 ps inside the release's target.
+- The ECO stage's latency balance added no buffer in runs 028 to 030, since
+  the routed skew was already below its goal; it has run only on run 023's
+  routed database (run 027b).
 - The stepped front end holds up to five pixels through a pause of up to 16
   cycles before it pushes them out, so at pixel rates below one in 16
   cycles a pixel costs extra step-root edges, and the bank writes and the
@@ -151,12 +176,8 @@ Known weaknesses:
 - The BIST ports' minimum input delay of 0 ns puts the macro BIST pins
   below their hold time before repair; the repair covers them with delay
   cells, and the constraint was not revisited.
-- Of the 110 antenna diodes of the final layout, one sits on a clock net
-  (`clkbuf_0_clk_free_tap_out_split_0_out`); its load is within sign-off's
-  clock slew check but was not measured apart.
 - The Liberty models hold no shift-mode view, no recovery or removal arcs
   for the resets and no power data (`doc/integration.rst`, section 9).
-- The routed layout picture of the run records shows cell names.
 - A `SIGNOFF_FLAGS` value of two words on make's command line enters the
   stage hashes (make splits it), so such a call rebuilds every stage.
 
@@ -177,7 +198,7 @@ database and the floorplan check. Other targets:
 | `make place` | synthesis (ORFS), floorplan, power grid, placement |
 | `make route`, `make eco`, `make gds` | the stages up to detailed routing, the setup and hold ECO on the routed database (it passes the database unchanged when both are met on its own extraction), fill and GDS |
 | `make views` | the hand-off views in `build/msr/views/`: LEF abstract, final netlist, both modes' SDC, and SPEF and Liberty at the slow, typical and fast corners, checked by `scripts/check_views.py`; the LEF and Liberty are committed in `views/` |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/msr.toml` and the project's own scripts; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` holds it to the release bars and plants the layout faults (the command refuses both flags in one run). About 80 minutes at `THREADS=8` and another 47 for a release run (run 023: 41 minutes to the views, 25 of sign-off with `--record`, 11 of own scripts; run 024, the release run with its layout faults: 47 minutes) |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/msr.toml` and the project's own scripts; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` holds it to the release bars and plants the layout faults (the command refuses both flags in one run). About 105 minutes at `THREADS=8` and another 50 for a release run (run 029: 62 minutes to the views; run 030: 29 minutes of sign-off with `--record`, 15 of own scripts) |
 | `make own-checks` | the project's own scripts on the final layout |
 | `make scan-netlist` | the netlist of the scan database, which the scan shift check's fault test reads |
 | `python3 model/gen_cases.py` | regenerates the testbench vectors in `tests/cases/` |
