@@ -227,7 +227,17 @@ proc clock_groups {} {
             lappend groups [list "[$gate getName] [[$load getInst] getName]" [list load $load] $pins 0.0 clk]
         }
     }
-    foreach name {clk_free_tap clk_free_macro_tap} {
+    # The macro wrappers' free-running registers on the leaf tap, one group
+    # each, delayed at their own clock pins.
+    set tap [$block findInst clk_leaf_tap]
+    if {$tap ne "NULL"} {
+        lassign [subtree [[$tap findITerm X] getNet]] pins gated
+        foreach pin $pins {
+            if {[[[$pin getInst] getMaster] isBlock]} continue
+            lappend groups [list "clk_leaf_tap [[$pin getInst] getName]" [list load $pin] [list $pin] 0.0 clk]
+        }
+    }
+    foreach name {clk_free_tap} {
         set tap [$block findInst $name]
         if {$tap eq "NULL"} continue
         set net [[$tap findITerm X] getNet]

@@ -240,31 +240,43 @@ foreach iterm $sinks(root) {
     $gate setPlacementStatus PLACED
     $iterm connect $hub_net
 }
-# Free-running registers nearer a macro's clock pin than the hub get a tap
-# of their own, so that no leaf cluster mixes them with those at the hub.
-set taps [list clk_leaf_tap $sinks(leaf)]
-set macro_pins {}
+# The free-running registers of a macro wrapper that stand nearer their
+# macro's clock pin than the hub join the leaf gates at the macros on the
+# leaf tap, whose tree reaches every macro anyway; each takes its delay on
+# its own clock pin (clock_groups). Every other free-running register is on
+# the free tap. In run 030 the free-running registers nearer any macro's
+# clock pin than the hub had a tap of their own, whose tree reached all six
+# macros beside the leaf tap's and also took 17 of the input registers west
+# of the band: in idle, when only the clocks run, its buffers and nets drew
+# 0.34 mW of the 1.35 mW of the clock network that runs, and the leaf
+# tap's 0.31 mW.
+proc unit_name {inst} {
+    return [lindex [split [string map {\\ {}} [$inst getName]] /] 0]
+}
+set macro_pin [dict create]
 foreach macro [instances_of $sram] {
     set box [[$macro findITerm A_CLK] getBBox]
-    lappend macro_pins [list [um [$box xMin]] [um [$box yMin]]]
+    dict set macro_pin [unit_name $macro] [list [um [$box xMin]] [um [$box yMin]]]
 }
-set central {}
 set at_macros {}
+set central {}
 foreach iterm $sinks(free) {
+    set unit [unit_name [$iterm getInst]]
     lassign [[$iterm getInst] getLocation] x y
     set x [um $x]
     set y [um $y]
     set to_hub [expr {abs($x - $hub_x) + abs($y - $hub_y)}]
-    set to_macro [tcl::mathfunc::min {*}[lmap pin $macro_pins {
-        expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}
-    }]]
-    if {$to_macro < $to_hub} {
-        lappend at_macros $iterm
-    } else {
-        lappend central $iterm
+    if {[dict exists $macro_pin $unit]} {
+        lassign [dict get $macro_pin $unit] pin_x pin_y
+        if {abs($x - $pin_x) + abs($y - $pin_y) < $to_hub} {
+            lappend at_macros $iterm
+            continue
+        }
     }
+    lappend central $iterm
 }
-lappend taps clk_free_tap $central clk_free_macro_tap $at_macros
+utl::info FLW 74 "free-running registers of the macro wrappers on the leaf tap: [llength $at_macros]"
+set taps [list clk_leaf_tap [concat $sinks(leaf) $at_macros] clk_free_tap $central]
 
 set tree_nets {}
 foreach {name members} $taps {
@@ -285,7 +297,29 @@ foreach {name members} $taps {
 # The builder's own insertion delay for gates is left out, because this
 # stage balances the gated groups itself, and with it the latest group came
 # 0.18 ns later.
-lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+# The pclk registers hang on a tap of their own, beside the BIST clock gate
+# on the port, so that the delay that brings them to the macros' A_BIST_CLK
+# arrival is taken once ahead of their tree and not again in each of their
+# leaf groups: in run 030 they shared the port's tree with the BIST gate,
+# and their 13 leaf groups took 10 or 11 delay buffers each, about 130 in
+# all, which run in idle. With the tap, run 032's clock tree stage put one
+# delay buffer at the tap and none in the groups.
+set pclk_port_net [[$block findBTerm pclk] getNet]
+set pclk_box [[$block findBTerm pclk] getBBox]
+set pclk_registers {}
+foreach iterm [loads_of $pclk_port_net] {
+    if {![is_clock_gate [$iterm getInst]]} {
+        lappend pclk_registers $iterm
+    }
+}
+set tap_net(pclk_tap) [add_buffer pclk_tap sg13g2_buf_16 \
+    [um [expr {([$pclk_box xMin] + [$pclk_box xMax]) / 2}]] [um [$pclk_box yMin]] $pclk_port_net]
+foreach iterm $pclk_registers {
+    $iterm disconnect
+    $iterm connect $tap_net(pclk_tap)
+}
+utl::info FLW 75 "pclk registers on the pclk tap: [llength $pclk_registers]"
+lappend tree_nets [$pclk_port_net getName] [$tap_net(pclk_tap) getName]
 foreach gate [instances_of sg13g2_slgcp_1] {
     set gated_net [[$gate findITerm GCLK] getNet]
     if {$gated_net ne "NULL"} {
@@ -643,7 +677,9 @@ set groups [clock_groups]
 # The pclk registers are aimed at the macros' A_BIST_CLK arrival. The BIST
 # inputs are timed from the registers' mean arrival, and their hold at the
 # macro pins then needs no long delay chains.
-set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_net $tap_net(pclk_tap)
+lappend groups [list pclk_tap [list driver [[$block findInst pclk_tap] findITerm X]] \
+    [lindex [subtree $pclk_net] 0] 0.0 pclk]
 foreach subtree [register_subtrees $pclk_net] {
     lassign $subtree load pins
     lappend groups [list "pclk [[$load getInst] getName]" [list load $load] $pins 0.0 pclk]
@@ -668,9 +704,10 @@ set aim_margin(pclk) 0.0
 foreach group $groups {
     lassign $group name point pins lead clock
     if {![info exists tap_net($name)]} continue
-    set late [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
+    set arrivals [lmap pin $pins {arrival $pin}]
+    set late [expr {$clock eq "clk" ? [tcl::mathfunc::max {*}$arrivals] : [mean $arrivals]}]
     set start($name) $late
-    set change [expr {int(floor(0.75 * ($aim(clk) - $aim_margin(clk) - $late) / $nominal_step))}]
+    set change [expr {int(floor(0.75 * ($aim($clock) - $aim_margin($clock) - $late) / $nominal_step))}]
     if {$change > 0} {
         add_delays $name $point $change
     }
