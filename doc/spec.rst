@@ -552,9 +552,24 @@ extraction read run 023's skew 0.035 ns above the ECO stage's own.
 
 The tree builder stops splitting a net once it has no more loads than its
 cluster size, however far apart they are. Where a tree buffer's loads lie
-more than 800 um from it (below the macro-side taps and on the BIST clock),
-each group of them gets a chain of repeaters, one every 400 um or less, fed
-from the buffer's input net.
+more than 800 um from it (below the leaf tap and on the BIST clock), each
+group of them gets a chain of repeaters, one every 400 um or less, fed from
+the buffer's input net.
+
+At the hub the trunk feeds the root gates and two taps. The leaf tap feeds
+the leaf gates at the port (the macros' gates, the port gate and the front
+end's step gates) and the macro wrappers' free-running registers that
+stand nearer their own macro's clock pin than the hub; each of those
+registers takes its delay at its own clock pin. The free tap feeds every
+other free-running register, with their shared delay ahead of its tree.
+The pclk registers have a tap of their own beside the BIST clock gate on
+the port, with their shared delay ahead of their tree. These taps, their
+trees and the gates' clock pins run whenever the clocks run, and set the
+idle power (section 13). Release 1.2's first layout (run 030) also had a
+tap for every free-running register nearer any macro's clock pin than the
+hub, whose tree ran to all six macros beside the leaf tap's and took input
+registers from the west end of the band, and its pclk registers took their
+delay in each of their 13 leaf groups (run 032).
 
 The macros' ``A_CLK`` pins are scheduled about 0.05 ns before the capture
 registers, within the skew limit, because the memory read path is the
