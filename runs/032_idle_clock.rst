@@ -111,6 +111,20 @@ Insertion and skew are the stage's own figures at the slow corner (ns).
 032c is commit 8b06ed0. Its global route, in the same clone at 8 threads,
 read setup +0.334 ns and hold -0.021 ns before repair (run 030: +0.335
 and -0.027 ns), 598 hold buffers (646), and insertion 2.432 ns with skew
-0.283 ns (2.476 and 0.286 ns). Scaled by run 030's ratio, its idle
-network would come to about 1.11 mW on the final layout, 0.23 mW below
-run 030's, which would put half rate near 80.3%.
+0.283 ns (2.476 and 0.286 ns). The power check (``scripts/power.py``, the
+testbench's idle, half-rate and full-load runs) was run on both global-route
+databases, with each one's netlist and a SPEF of the global routes with the
+platform's wire values at each corner, a reading that run 030's final
+layout came out 0.1 to 0.2 points above:
+
+============================  ================  ================
+Global route, slow corner     Run 030           032c
+============================  ================  ================
+Full load                     14.00 mW          13.76 mW
+Idle against full load        13.5%             12.0%
+Half rate against full load   80.5%             80.2%
+Clock buffers, idle           0.655 mW          0.525 mW
+Clock nets, idle              0.617 mW          0.519 mW
+============================  ================  ================
+
+032c was kept, and run 033 builds it as release 1.2.

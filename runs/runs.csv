@@ -35,3 +35,7 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 029_release12,402609b,GDS and views; sign-off stopped after slack,0.151,0.000,0.099,0,0,2547160 at global route
 030_release12,1fe1a25 (ECO stage onward on run 029's build),GDS and SIGNOFF PASS (--record),0.336,0.000,0.098,0,0,2547825
 031_release12,b8bd4d7 on the build of 1fe1a25,SIGNOFF PASS at the release bars,0.336,0.000,0.098,0,0,2547825
+032a_candidates,1fe1a25 (scratch clone on run 030's scan database),clock tree stage (database identical to run 030's),0.000,0.000,0.019,not routed,not routed,2541813
+032b_candidates,1fe1a25 with the wrappers' free-running registers on the leaf tap (scratch clone),clock tree stage,not recorded,not recorded,not recorded,not routed,not routed,not recorded
+032c_candidates,8b06ed0 (scratch clone on run 030's scan database),global route,0.334 at global route,not recorded,-0.021 at global route,0,not routed,2544572
+032d_candidates,8b06ed0 with the macro tap's spine (scratch clone),clock tree stage,0.000,0.000,0.039,not routed,not routed,2541029
