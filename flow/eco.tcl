@@ -8,12 +8,16 @@
 # were added, moved or resized, and routes them again. Otherwise the routed
 # database passes unchanged.
 #
-# Slew and capacitance misses are reported and left. Repairing them too was
-# tried on run 005's routed database: 27 slew misses gave 33 buffers, 356
-# cells added or moved and 706 nets routed again, and the router started
-# from 10,192 violations and was still at 1,475 after five passes and 22
-# minutes. A timing miss fails sign-off's slack check and a slew miss its
-# electrical check; only the first is repaired here.
+# A slew miss is mended at its driver alone: a buffer that drives the
+# pin is swapped for sg13g2_buf_8 in its place, and any other driver gets an
+# sg13g2_buf_8 beside it for that pin. Capacitance misses are reported and
+# left. Repairing the design's slew with repair_design was tried on run
+# 005's routed database: 27 slew misses gave 33 buffers, 356 cells added or
+# moved and 706 nets routed again, and the router started from 10,192
+# violations and was still at 1,475 after five passes and 22 minutes. Run
+# 033's routed database had one miss, u_phase0/u_macro/A_DIN[28] at
+# 0.779 ns against 0.595 ns, on 415 um of wire from an sg13g2_buf_2 that
+# the global-route stage had put in; it failed sign-off's electrical check.
 #
 # Extraction drops the router's patches from the database in its session,
 # so the wires are extracted in a session of their own (ECO_STEP=extract),
@@ -144,11 +148,63 @@ lassign [clock_figures "balanced"] balanced_insertion balanced_skew
 # Setup and hold
 # ============================================================================
 lassign [misses "balanced"] slew cap setup hold
-if {!$added && $hold >= $hold_margin && $setup >= $setup_margin} {
-    utl::info FLW 62 "no delay added, no hold miss and setup above the margin: the routed database passes unchanged"
+if {!$added && !$slew && $hold >= $hold_margin && $setup >= $setup_margin} {
+    utl::info FLW 62 "no delay added, no slew or hold miss and setup above the margin: the routed database passes unchanged"
     file copy -force $design/6_route.odb $design/6_eco.odb
     exit
 }
+
+# Slew misses at either corner, each at its driver. Every line of the
+# report below its header must name a pin, or the stage stops.
+proc slew_misses {} {
+    unset_case_analysis [get_ports scan_en]
+    tee -quiet -variable text {report_check_types -max_slew -violators -digits 3}
+    set_case_analysis 0 [get_ports scan_en]
+    set pins {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [string match Pin* $line] || [string match ---* $line]} continue
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> pin]} {
+            utl::error FLW 77 "unread line in the slew report: $line"
+        }
+        if {$pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set mended 0
+foreach pin_name [slew_misses] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq "NULL"} {
+        utl::warn FLW 78 "slew miss at $pin_name has no cell driver, left"
+        continue
+    }
+    set driver_inst [$driver getInst]
+    if {[regexp {^sg13g2_buf_[124]$} [[$driver_inst getMaster] getName]]} {
+        $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    } else {
+        lassign [$driver_inst getLocation] x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_slew_buffer_$mended]
+        set output [odb::dbNet_create $block eco_slew_net_$mended]
+        [$buffer findITerm A] connect $net
+        $iterm disconnect
+        $iterm connect $output
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    incr mended
+}
+utl::info FLW 79 "$mended slew misses mended at their drivers"
+
 if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
