@@ -8,7 +8,7 @@ Embroidery-MSR integration notes
 ``msr`` is a hard block of one flat level on IHP SG13G2. It takes raw pixels
 at its west edge, sends the sharpened 128x128 frame at its east edge, and is
 configured, tested and clocked through a pin channel on its north edge. The
-figures in these notes come from run 030 (release 1.2, commit 1fe1a25)
+figures in these notes come from run 034 (release 1.2, commit d2d880c)
 unless a table says otherwise. The ports and their protocols are given in the interface
 description, and the design in the specification.
 
@@ -78,17 +78,20 @@ formatter should be clocked at about that mean arrival at the same corner.
 Corner                  Insertion  Skew      Macro ``A_CLK``   Port registers,
                                                                ``clk`` / ``pclk``
 ======================  =========  ========  ================  ===================
-Slow, 1.08 V, 125 C     2.494 ns   0.256 ns  2.336 to 2.399    2.267 / 1.971 ns
-Typical, 1.20 V, 25 C   1.580 ns   0.155 ns  1.490 to 1.520    1.434 / 1.237 ns
-Fast, 1.32 V, -40 C     1.070 ns   0.128 ns  1.006 to 1.039    0.961 / 0.837 ns
+Slow, 1.08 V, 125 C     2.507 ns   0.262 ns  2.290 to 2.357    2.270 / 1.638 ns
+Typical, 1.20 V, 25 C   1.575 ns   0.164 ns  1.455 to 1.492    1.431 / 1.018 ns
+Fast, 1.32 V, -40 C     1.053 ns   0.135 ns  0.982 to 1.006    0.954 / 0.668 ns
 ======================  =========  ========  ================  ===================
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew at the slow corner. The
 macros' clock pins are scheduled about 0.05 ns ahead of the registers that
 capture their data. Release 1.1 had 2.650 ns of insertion and 0.470 ns of
-skew at the slow corner, with the port registers at 2.257 / 1.982 ns, so a
-chip that balanced its port registers to release 1.1 must move them about
-0.01 ns.
+skew at the slow corner, with the port registers at 2.257 / 1.982 ns. The
+pclk registers now have a tap of their own, and their mean arrival is
+0.34 ns earlier than in release 1.1 (0.33 ns earlier than in release 1.2's
+first layout, run 030, at 1.971 ns): a chip that balanced its APB port
+registers to release 1.1 must clock them about 0.34 ns earlier at the slow
+corner, and its ``clk`` port registers about 0.01 ns later.
 
 4 Port budgets
 ==============
@@ -179,22 +182,24 @@ no pixels over 20,000 cycles.
 ======  =========  ====================  ============  ==========  ===========
 Load    Corner     Standard cells, mW    Macros, mW    Total, mW   Cells/full
 ======  =========  ====================  ============  ==========  ===========
-Idle    slow       1.913                 0.031         1.944       13.7%
-Half    slow       11.282                0.689         11.971      80.6%
-Full    slow       14.001                0.719         14.721      100.0%
-Idle    typical    2.291                 0.005         2.296       13.6%
-Half    typical    13.538                0.901         14.438      80.6%
-Full    typical    16.806                0.934         17.740      100.0%
+Idle    slow       1.645                 0.031         1.677       12.0%
+Half    slow       11.012                0.689         11.701      80.2%
+Full    slow       13.729                0.719         14.448      100.0%
+Idle    typical    1.969                 0.005         1.974       11.9%
+Half    typical    13.212                0.901         14.113      80.2%
+Full    typical    16.479                0.934         17.412      100.0%
 ======  =========  ====================  ============  ==========  ===========
 
 The limits apply to standard cells at the slow corner: idle at most 15% and
-half load at most 82% of full load. The six macros take 4.9% of the block's
-power at full load at the slow corner and 5.3% at the typical corner.
+half load at most 82% of full load. The six macros take 5.0% of the block's
+power at full load at the slow corner and 5.4% at the typical corner.
+Release 1.2's first layout (run 030) took 14.00 mW at full load at the
+slow corner, with idle at 13.7% and half load at 80.6%.
 Release 1.1 took 14.36 mW of standard-cell power at full load at the slow
 corner (17.24 mW typical), with idle at 12.1% and half load at 80.4%, and
 release 1.0 18.87 mW (23.13 mW typical), 9.3% and 81.5%.
 
-Static IR drop at full load is at most 0.046% (0.50 mV) of the
+Static IR drop at full load is at most 0.045% (0.49 mV) of the
 1.08 V slow-corner supply per rail, with the block's grid fed at every TopMetal1 pin shape. It
 excludes the chip's own grid above the block, and the chip's budget of 3% per
 rail must cover both.

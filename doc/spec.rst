@@ -1286,6 +1286,16 @@ Metal5 lies under the TopMetal1 straps, which cover the core, and carries
 the most capacitance a micron. The values are typical and scale by corner
 as above. Signal wires at placement keep the platform's estimate.
 
+The global-route stage repairs setup up to 0.9 ns, the gap that remained
+between its estimate and the routed wires in run 028. The ECO stage
+extracts the routed wires, repairs setup up to 0.35 ns and hold up to
+0.10 ns on them, and mends each slew miss at its driver: a buffer that
+drives the pin becomes an ``sg13g2_buf_8`` in its place, and any other
+driver gets one beside it for that pin. Run 033's routed database had one
+such miss, a macro data pin 415 um from an ``sg13g2_buf_2`` that the
+global-route stage's repair had put in (0.779 ns against 0.595 ns).
+Capacitance misses are reported and left.
+
 12 Size
 =======
 
@@ -1311,21 +1321,21 @@ placed cell count, ties included, is nearest 31,000. By this rule
 the run records.
 
 The final layout at ``LANES`` = 1 holds the placed cells below, counted by
-``scripts/cell_count.tcl`` on the final database of run 030 (release 1.2).
+``scripts/cell_count.tcl`` on the final database of run 034 (release 1.2).
 Fill cells and the six macros are not counted. Release 1.1's counts (run
 023) and release 1.0's (run 016) are given beside them.
 
 ================================================  ======  ============  ======  ======
 Part                                              Cells   Area, um2     1.1     1.0
 ================================================  ======  ============  ======  ======
-Logic from synthesis, 7,136 flops included        36,158  753,617       36,158  28,424
-Repair buffers (wires, fanout, ports)             9,848   114,349       17,506  14,429
-Hold buffers (delay cells)                        663     10,827        716     745
-Clock tree buffers                                4,106   69,357        3,929   3,406
+Logic from synthesis, 7,136 flops included        36,158  753,626       36,158  28,424
+Repair buffers (wires, fanout, ports)             9,851   114,402       17,506  14,429
+Hold buffers (delay cells)                        615     10,043        716     745
+Clock tree buffers                                3,928   67,615        3,929   3,406
 Clock gates                                       232     7,156         233     131
 Tie cells                                         899     6,525         899     871
-Antenna diodes                                    426     2,319         110     75
-Total                                             52,332  964,149       59,551  48,081
+Antenna diodes                                    431     2,346         110     75
+Total                                             52,114  961,712       59,551  48,081
 ================================================  ======  ============  ======  ======
 
 The logic alone is 36,158 cells against the estimate of 31,000. Release 1.1
@@ -1334,12 +1344,12 @@ ports (128-to-1 multiplexers of 16 bits). Most of the excess over the
 estimate is buffers: the die is 2.6 mm wide, the north pins' wires and the
 BIST buses run more than 600 um to the band and across it, and the kit's
 fanout limit of 8 binds every net. In release 1.2 the repair buffers fell
-from 17,506 to 9,848, since each repair stage no longer splits wires at
+from 17,506 to 9,851, since each repair stage no longer splits wires at
 300 um and the line buffer is placed compact (runs 025 and 027). The
-longer wires left more antenna violations at global route, which took 426
+longer wires left more antenna violations at global route, which took 431
 diodes. The estimate allowed 3,500 cells for clock gates, buffers and
-repair, where the layout holds 16,174. The outline of release 1.0 is kept,
-and the final utilization, cells and macros over the core, is 61.2%
+repair, where the layout holds 15,956. The outline of release 1.0 is kept,
+and the final utilization, cells and macros over the core, is 61.1%
 (63.8% in release 1.1, 60.8% in release 1.0).
 
 13 Power
@@ -1412,11 +1422,18 @@ nets, which switch in every cycle at half rate, and the offset map's port
 logic, whose accesses run back to back at full load and stand apart at half
 rate (runs 018 to 021).
 
-Release 1.2's final layout (run 030) gives 14.00 mW at full load, idle at
+Release 1.2's first layout (run 030) gave 14.00 mW at full load, idle at
 13.7% and half rate at 80.6%. Full load fell by 0.36 mW, most of it in the
 repair buffers (2.21 to 1.47 mW), while idle rose by 0.18 mW to 1.91 mW,
-so the idle share grew and half rate rose by 0.2 points. With idle at
-13.7%, equal cost per pixel would give 79.1%.
+so the idle share grew and half rate rose by 0.2 points. The rise lay in
+the clock network that runs in idle: a tree for the free-running
+registers near the macros that reached all six macros beside the leaf
+tap's and took input registers from the west end of the band, and far-load
+chains below the leaf tap (run 032). With the taps of section 6.5, release
+1.2's layout of record (run 034) gives 13.73 mW at full load, idle at 12.0%
+(1.65 mW) and half rate at 80.2%; that network draws 1.08 mW in idle
+against 1.35 mW in run 030. With idle at 12.0%, equal cost per pixel would
+give 78.7%.
 
 13.2 IR drop
 ------------

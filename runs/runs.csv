@@ -39,3 +39,6 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 032b_candidates,1fe1a25 with the wrappers' free-running registers on the leaf tap (scratch clone),clock tree stage,not recorded,not recorded,not recorded,not routed,not routed,not recorded
 032c_candidates,8b06ed0 (scratch clone on run 030's scan database),global route,0.334 at global route,not recorded,-0.021 at global route,0,not routed,2544572
 032d_candidates,8b06ed0 with the macro tap's spine (scratch clone),clock tree stage,0.000,0.000,0.039,not routed,not routed,2541029
+033_release12,8b06ed0,GDS and views; sign-off stopped after its electrical check failed (one slew miss),-0.067 routed before the ECO stage,not recorded,not recorded,0,0,not recorded
+034_release12,d2d880c (ECO stage onward on run 033's build),GDS and SIGNOFF PASS (--record),0.453,0.000,0.101,0,0,2545389
+035_release12,579c5f3 on the build of d2d880c,SIGNOFF PASS at the release bars,0.453,0.000,0.101,0,0,2545389
