@@ -169,7 +169,7 @@ Known weaknesses:
   023's extraction and are not refitted by the flow.
 - Repeaters every 600 um leave longer wires, which took 431 antenna diodes
   (110 in release 1.1), and the macro input pins need a buffer of their own
-  (102) where their routed slew would exceed the limit. Even so, one macro
+  (104 in run 034) where their routed slew would exceed the limit. Even so, one macro
   data pin missed its slew limit on the routed wires of run 033, and the
   ECO stage's slew mending has run on that one miss only; a miss driven by
   a cell other than a buffer has not occurred.
