@@ -18,8 +18,13 @@ export RTL_DIR
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Command-line settings other than the build folder, threads and sign-off
-# output settings change results.
-STAGE_SETTINGS = $(filter-out BUILD=% THREADS=% SIGNOFF_OUT=% SIGNOFF_FLAGS=%,$(MAKEOVERRIDES))
+# output settings change results, and enter every stage's hash as NAME=value
+# in name order. They are taken by name from the variables' origin, not from
+# MAKEOVERRIDES, whose words split a value with spaces: SIGNOFF_FLAGS="--release
+# -j 7" left "-j\ 7" in the hash there and rebuilt every stage.
+NOT_STAGE_SETTINGS = BUILD THREADS SIGNOFF_OUT SIGNOFF_FLAGS DECK_OUT
+SETTING_NAMES  = $(sort $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name))))
+STAGE_SETTINGS = $(foreach name,$(filter-out $(NOT_STAGE_SETTINGS),$(SETTING_NAMES)),$(name)=$(value $(name)))
 
 # ============================================================================
 # Content-hashed stages
@@ -45,7 +50,7 @@ RTL_FILES   = $(VERILOG_FILES)
 SDC_FILES   = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_COMMON = flow/config.mk flow/load.tcl
 
-.PHONY: synth floorplan pdn place scan cts grt route eco fill final gds views signoff own-checks scan-netlist ci-flow check-floorplan ci clean
+.PHONY: synth floorplan pdn place scan cts grt route eco fill final gds views signoff drc-deck own-checks scan-netlist ci-flow check-floorplan ci clean
 
 # ============================================================================
 # Synthesis (ORFS)
@@ -169,6 +174,16 @@ signoff: views
 	signoff run signoff/msr.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
+# The kit's whole DRC deck on the final GDS: the main, extra and density
+# rules (signoff/msr_extra.toml, the drc check alone). The run of record
+# leaves the density rules to it, since their global TopMetal2 rule is the
+# chip's, and the extra rules, which take over an hour on this die. A release
+# runs it beside the release bars, each with its own output folder.
+DECK_OUT ?= $(BUILD)/signoff/msr_extra
+
+drc-deck: gds
+	signoff run signoff/msr_extra.toml -D build=$(BUILD) -j $(THREADS) --only drc --out $(DECK_OUT)
+
 # The scan database as a netlist. The scan shift check's fault test runs on
 # it, because a fault in the RTL then needs only synthesis to scan insertion.
 scan-netlist: scan
@@ -223,6 +238,7 @@ clean:
 CI_OUT ?= $(BUILD)/signoff
 
 ci:
+	tests/make/stage_settings.sh
 	python3 -m unittest discover -s model
 	signoff run signoff/msr.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) --no-print-directory ci-flow

@@ -17,12 +17,14 @@ synth = "$build/msr/1_synth.v"
 odb   = "$build/msr/6_final.odb"
 gds   = "$build/msr/6_final.gds"
 
-# DRC: the kit's main rules and its density rules on the filled layout. The
-# extra rules run flat, one job a thread, for over an hour on this die, and
-# a release run over 10,000 cells leaves them out as well, so this run does
-# the same. signoff/msr_extra.toml runs them alone with the same limits.
+# DRC: the kit's main rules, as sign-off applies them to a block. The
+# density rules are left to the whole deck (signoff/msr_extra.toml, make
+# drc-deck), since their global TopMetal2 rule (TM2.c) is the chip's: the
+# specification leaves TopMetal2 over the block to the chip's straps and fill.
+# The extra rules run flat for over an hour on this die, and a release run
+# over 10,000 cells leaves them out as well; the whole deck runs them too.
 [decks]
-density     = true
+density     = false
 extra_rules = false
 
 # modes

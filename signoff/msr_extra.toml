@@ -1,10 +1,13 @@
 # ----------------------------------------------------------------------------
-# msr_extra.toml : the kit's extra DRC rules on the layout of msr
+# msr_extra.toml : the kit's whole DRC deck on the final GDS of msr
 # ----------------------------------------------------------------------------
-# The run of record (msr.toml) leaves the extra rules out, as a release run
-# over 10,000 cells does. This configuration runs the drc check alone with
-# them on, under the same limits:
+# The main, extra and density rules, the drc check alone, under the same
+# limits (make drc-deck):
 #   signoff run signoff/msr_extra.toml --only drc --out build/signoff/msr_extra
+# It stands apart from the run of record (msr.toml), which runs the main rules
+# only: the density rules hold TopMetal2, the chip's layer over the block, to
+# the kit's global 25% (TM2.c, open here as the chip's rule, with
+# scripts/topmetal2.py standing in), and the extra rules take over an hour.
 include  = "signoff/msr.limits.toml"
 name     = "msr-extra"
 design   = "design.json"
