@@ -74,8 +74,10 @@ straps. The densities are given in the specification, section 10.6.
 
 TopMetal2 is left empty for the chip. The kit's global rule of at least 25%
 TopMetal2 (TM2.c) is the chip's to meet over the block, with its supply
-straps and its own TopMetal2 fill; the block's sign-off lists it as open
-for that reason. The fill's capacitance is not in the block's extracted
+straps and its own TopMetal2 fill. The block's run of record judges the
+kit's main rules; the kit's whole deck (main, extra and density rules) on
+the block's GDS finds TM2.c alone, and the block lists it as open for that
+reason (the specification, section 10.6). The fill's capacitance is not in the block's extracted
 timing, and its cost is bounded in the specification, section 11.4.
 
 3 Clocks

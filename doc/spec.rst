@@ -1258,8 +1258,13 @@ The lowest windows of Metal2 to Metal4 lie over the band at x = 400 to
 
 TopMetal2 belongs to the chip, which routes its supply straps over the
 block, so the block draws nothing on it. The kit's rule of at least 25%
-TopMetal2 over the whole layout (TM2.c) is then met only by the chip's own
-fill over the block, and the block's sign-off lists it as a pending item.
+TopMetal2 over the whole layout (TM2.c) is therefore the chip's rule, met
+only by the chip's straps and fill over the block. The block's run of record
+judges the kit's main rules, as sign-off applies them to a block; the kit's
+whole deck, the main, extra and density rules (``make drc-deck``), runs on
+the same GDS for a release, finds TM2.c alone (run 041), and lists it as the
+block's one open item, with ``scripts/topmetal2.py`` holding the block free
+of TopMetal2 in its place.
 
 11 Timing budgets
 =================

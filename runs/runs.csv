@@ -52,3 +52,6 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 036_release13,3bfcad9 (build emptied),GDS and views; SIGNOFF OPEN (--record) with drc open on TM2.c,0.453,0.000,0.101,0,0 beyond TM2.c (open),2545389
 037_release13,d6cbe89 on the build of 3bfcad9,release bars: SIGNOFF FAIL on the open TM2.c alone,0.453,0.000,0.101,0,0 beyond TM2.c,2545389
 038_extra_rules,3bfcad9's layout (036g's GDS equal to run 036's),kit's main extra and density rules: TM2.c only,not timed,not timed,not timed,0,0 beyond TM2.c,2545389
+039_release13_record,1d8f921 (build emptied),GDS and views; SIGNOFF PASS (--record) on the main rules,0.453,0.000,0.101,0,0,2545389
+040_release13_bars,1d8f921 on run 039's build,release bars: SIGNOFF PASS,0.453,0.000,0.101,0,0,2545389
+041_drc_deck,1d8f921 on run 039's GDS,whole deck (make drc-deck): drc open on TM2.c only,not timed,not timed,not timed,0,TM2.c only (open),2545389

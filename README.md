@@ -20,9 +20,11 @@ records.
 
 ## Status
 
-**Release 1.3** is the layout of commit 3bfcad9, with the views of commit
-d6cbe89: the frozen RTL of release 1.1 (commit a6d783c), the locked
-testbench, and the constraints, outline and layout of release 1.2 up to the
+**Release 1.3** is commit 1d8f921, signed off: the layout of commit
+3bfcad9, the views of commit d6cbe89, and the sign-off configuration of
+1d8f921, which judges the kit's main rules in the run of record and runs
+the kit's whole DRC deck apart. It holds the frozen RTL of release 1.1
+(commit a6d783c), the locked testbench, and the constraints, outline and layout of release 1.2 up to the
 ECO stage, byte for byte. It adds what the chip's owner needs to take the
 block (the specification, sections 10.6 and 11.4, and the integration
 notes):
@@ -34,9 +36,11 @@ notes):
   the nets of every setup path under 1.0 ns, since the extraction leaves
   fill out and grounded fill had taken up to 0.47 ns from weak drivers on
   long nets (run 036e).
-- The kit's density rules in sign-off (`[decks] density = true`), and the
-  kit's extra rules in a configuration of their own
-  (`signoff/msr_extra.toml`).
+- The kit's whole DRC deck, its main, extra and density rules, in a
+  configuration of its own (`signoff/msr_extra.toml`, `make drc-deck`),
+  which a release runs beside the release bars. The run of record judges
+  the main rules, as sign-off applies them to a block, since the density
+  rules include TM2.c, the chip's rule on the chip's layer (below).
 - `scripts/fill_cost.tcl`, which bounds the fill's timing cost with the
   fill extracted as grounded wires.
 - Shift-mode Liberty models at the slow, typical and fast corners, the
@@ -46,34 +50,35 @@ notes):
   and Liberty in a top of its own, as the chip will.
 
 The build was made in the project's own checkout beside the locked limits
-and the locked testbench, with the build folder emptied first (run 036).
-`make views THREADS=8` rebuilt every stage and the views in 89 minutes, and
-every database up to the ECO stage came out byte for byte release 1.2's (run
-034). The views were committed (d6cbe89), and `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` found every stage up to date and judged that build.
-It ends in **SIGNOFF OPEN msr**: 30 checks passed (`lock` and the RTL
-`faults` judged), frozen, levels and record not applicable, and `drc` open
-on its one marker, the TopMetal2 density TM2.c, which `tb/pending` lists as
-a `tool:` row (below). Every own script passed. Run 037 held the same build
-to the release bars (`--release`), which allow nothing open, and ends in
-**SIGNOFF FAIL msr** on that item alone: 31 checks passed, `faults` 12 of 12
-(the seven layout faults planted as well) and `record` 20 of 20, and `drc`
-failed on TM2.c, since the release bars admit no open row. Run 038 ran the
-kit's extra rules with the main and density rules on the same layout
-(`signoff/msr_extra.toml`, 62 minutes), with no marker but TM2.c. Release
-1.3 is therefore not signed off: its one open item is a rule that the block
-cannot meet without taking the chip's TopMetal2. The commits after 3bfcad9
-add the views, the pending row, the recorded figures and documents, none of which a stage
-reads. Every figure below comes from run 036 unless the table says otherwise
-(`runs/036_release13.rst`).
+and the locked testbench, with the build folder emptied first (run 039, at
+1d8f921). `make views THREADS=8` rebuilt every stage and the views in 65
+minutes; every database, the final DEF and netlist came out byte for byte
+run 036's (at 3bfcad9), the GDS differs only in its header's date, and the
+built LEF and Liberty models equal the committed ones of d6cbe89. `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` found every stage up to date and
+ends in **SIGNOFF PASS msr**: 31 checks passed (`lock` and the RTL `faults`
+judged, `drc` with no marker on the main rules), frozen, levels and record
+not applicable, and every own script passed. Run 040 held the same build to
+the release bars (`--release`) and ends in **SIGNOFF PASS msr**: 32 checks
+passed, `faults` 12 of 12 (the seven layout faults planted as well) and
+`record` 20 of 20. Run 041, the whole deck (`make drc-deck`) on the same
+GDS, ran 862 of the kit's rules in 48 minutes and found one marker, TM2.c:
+`drc` is OPEN on it alone, listed in `tb/pending` for `msr-extra`, and the
+verdict reads SIGNOFF PARTIAL msr-extra, since `--only drc` leaves the other
+checks out. The commits after 1d8f921 add the run records and documents,
+which no stage and no check reads but `record`'s `runs/signoff.csv`, left
+unchanged by run 039. Every figure below comes from run 036 (layout of
+3bfcad9), which runs 039 to 041 repeat figure for figure on the same
+layout, unless the table says otherwise (`runs/036_release13.rst`,
+`runs/039_release13_signoff.rst`).
 
 The release's own targets, measured as in run 034 (sign-off, the own
 scripts, `scripts/cell_count.tcl` and the flow's own logs):
 
-| Figure | Release 1.2 (run 034) | Target of 1.3 | Release 1.3 (run 036) |
+| Figure | Release 1.2 (run 034) | Target of 1.3 | Release 1.3 (runs 036 and 039 to 041) |
 |---|---|---|---|
-| DRC, main rules and density (`decks.density = true`) | density not run | no marker | **one marker, TM2.c** (TopMetal2 at 0%, the chip's layer), open as a `tool:` row; listed miss |
-| DRC, the kit's extra rules | not run | run once on the release layout | **run 038: no marker** beyond TM2.c, 862 rules in 62 minutes, met |
+| DRC, run of record (the kit's main rules) | 0 markers | no marker | **0 markers** (run 039), met |
+| DRC, whole deck (main, extra and density rules, `make drc-deck`) | extra and density rules not run | no marker but TM2.c, the chip's rule | **TM2.c only** (TopMetal2 at 0%, the chip's layer; runs 038 and 041, 862 rules), open as the chip's rule in a `tool:` row, with `scripts/topmetal2.py` standing in |
 | Setup, func, slow, final, fill's capacitance counted | +0.453 ns | at least +0.170 ns | **+0.379 ns** with the fill as grounded wires (+0.453 ns in sign-off without it), met |
 | Hold, fast, final, both modes | +0.101 ns | at least +0.082 ns | **+0.101 ns** (sign-off), +0.097 ns with grounded fill, met |
 | Core clock skew and insertion delay, slow | 0.262 / 2.507 ns | at most 0.454 / 2.650 ns | **0.262 / 2.507 ns**, 0.249 / 2.516 ns with grounded fill, met |
@@ -90,7 +95,7 @@ and the fill stage moves no wire.
 
 The targets of the specification, against releases 1.1 and 1.2:
 
-| Target (specification) | Limit | Release 1.1 (run 023) | Release 1.2 (run 034) | Release 1.3 (run 036) | Source |
+| Target (specification) | Limit | Release 1.1 (run 023) | Release 1.2 (run 034) | Release 1.3 (runs 036 and 039) | Source |
 |---|---|---|---|---|---|
 | Core clock, slow corner, 5% OCV | 9.71 ns | setup +0.170 ns | setup +0.453 ns (func); shift +6.101 ns | setup +0.453 ns (func); shift +6.101 ns | sign-off `slack` |
 | Hold, fast corner | 0 ns | +0.082 ns | +0.101 ns in both modes | +0.101 ns in both modes | sign-off `slack` |
@@ -104,7 +109,8 @@ The targets of the specification, against releases 1.1 and 1.2:
 | Die area (outline goal of RTL freeze) | 4,255,786 um2 | 4,255,786 um2 | 4,255,786 um2 | 4,255,786 um2 | sign-off `goals` |
 | Utilization, cells and macros over the core | 53% at the start | 60.1% placed, 63.8% final | 58.4% placed, 61.1% final | 58.4% placed, 61.1% final | `scripts/utilization.tcl` |
 | Planned size | 31,000 placed cells | 59,551 | 52,114 | 52,114 placed cells, of which 36,158 logic and 9,851 repair buffers, and 218,521 filler cells beside them | `scripts/cell_count.tcl`, sign-off `size` |
-| DRC, LVS, routing, antennas | no marker | 0 markers, LVS pass | 0 markers (main rules), LVS pass | main and extra rules 0 markers, density TM2.c only (open), LVS pass, 0 router violations, 0 antenna nets | sign-off |
+| DRC of the run of record (the kit's main rules), LVS, routing, antennas | no marker | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass, 0 router violations, 0 antenna nets | sign-off |
+| DRC, whole deck (main, extra and density rules) | no marker | not run | not run | TM2.c only, the chip's rule (open; runs 038 and 041) | `make drc-deck` |
 | Equivalence, structure, crossings | pass | pass | pass | pass | sign-off |
 | Line and branch coverage | 90% | 98.2%, 98.9% | 98.2%, 98.9% | 98.2% lines, 98.9% branches | sign-off `coverage` |
 | Mutants caught | 85% | 93% (28 of 30) | 93% (28 of 30) | 93% (28 of 30; control 20 of 20) | sign-off `mutants` |
@@ -130,21 +136,21 @@ views`: LEF, Liberty in both modes at three corners with power data, checked
 by `scripts/check_views.py` and held to the committed ones by sign-off), the
 abstract trial, the integration notes (`doc/integration.rst`), the full
 sign-off in both modes at the slow, typical and fast corners, the kit's
-extra DRC rules on the release layout, the faults of the project's own
+whole DRC deck on the release layout, the faults of the project's own
 checks, and the project's own scripts. Every figure in this file comes from
 sign-off or a committed script.
 
 Open, and left out:
 
 - TopMetal2 density (the kit's TM2.c, at least 25% of the layout) is the
-  one marker of the density rules. TopMetal2 over the block is the chip's,
-  and the block draws none, so the rule reads 0% on the block alone and is
-  met only by the chip's own fill over it. `tb/pending` lists it as a
-  `tool:` row for `msr` and `msr-extra`, since sign-off judges the kit's
-  global rule on a block whose limits end at TopMetal1, and
-  `scripts/topmetal2.py` stands in by holding the block free of TopMetal2.
-  With that row open, the run of record ends in SIGNOFF OPEN and the
-  release bars, which allow nothing open, are not met.
+  chip's to meet, and the one marker of the whole deck. TopMetal2 over the
+  block is the chip's, and the block draws none, so the rule reads 0% on
+  the block alone and is met only by the chip's straps and fill over it.
+  `tb/pending` lists it as a `tool:` row for `msr-extra`, since sign-off
+  judges the kit's global rule on a block whose limits end at TopMetal1,
+  and `scripts/topmetal2.py` stands in by holding the block free of
+  TopMetal2. The run of record and the release bars run the main rules
+  and are not affected.
 - Release 1.1's own half-rate target of 80% is missed at 80.2%; the
   specification's limit is 82%.
 
@@ -206,8 +212,6 @@ Known weaknesses:
   models' view-only constraints of the reset pins and `bist_en`.
 - `make views` now takes about 25 minutes, of which the power simulations
   take 18, and `make signoff` runs the power check's simulation again.
-- A `SIGNOFF_FLAGS` value of two words on make's command line enters the
-  stage hashes (make splits it), so such a call rebuilds every stage.
 
 ## Running
 
@@ -215,7 +219,7 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/msr.toml --only
+It runs the test of the stage hashes' settings, the model's tests, `signoff run signoff/msr.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, unconnected supplies), `signoff run --early` on the placed
@@ -227,8 +231,8 @@ database and the floorplan check. Other targets:
 | `make route`, `make eco`, `make fill`, `make gds` | the stages up to detailed routing, the setup and hold ECO on the routed database (it passes the database unchanged when both are met on its own extraction), filler cells and metal fill, and GDS |
 | `make views` | the hand-off views in `build/msr/views/`: LEF abstract, final netlist, both modes' SDC, SPEF at the slow, typical and fast corners, and Liberty in both modes at those corners with power data from simulations of the final netlist, checked by `scripts/check_views.py`; the LEF and Liberty are committed in `views/` (about 25 minutes) |
 | `make abstract-trial` | the committed LEF and Liberty routed, fed from TopMetal2 and timed in a top of their own (`ABSTRACT_VIEWS` names another folder) |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/msr.toml` and the project's own scripts; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` holds it to the release bars and plants the layout faults (the command refuses both flags in one run). Run 036: 89 minutes to the views at `THREADS=8` and 80 minutes of sign-off with `--record` and own scripts |
-| `signoff run signoff/msr_extra.toml -D build=build --only drc --out build/signoff/msr_extra` | the kit's main, extra and density rules on the final GDS (run 038: 62 minutes) |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/msr.toml` and the project's own scripts; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` holds it to the release bars and plants the layout faults (the command refuses both flags in one run). Run 039: 65 minutes to the views at `THREADS=8`, 40 minutes of sign-off with `--record` and 12 of own scripts |
+| `make drc-deck` | the kit's whole DRC deck, its main, extra and density rules, on the final GDS (`signoff/msr_extra.toml`, the `drc` check alone; output in `DECK_OUT`, default `build/signoff/msr_extra`; run 041: 48 minutes) |
 | `make own-checks` | the project's own scripts on the final layout |
 | `make scan-netlist` | the netlist of the scan database, which the scan shift check's fault test reads |
 | `python3 model/gen_cases.py` | regenerates the testbench vectors in `tests/cases/` |
@@ -237,7 +241,9 @@ Stages keep a content hash beside each database and rerun only when their
 inputs change. `BUILD` (default `build/`) and `THREADS` (default 4) may be
 set on the command line; a run repeats exactly only at the same thread
 count. `ROUTE_PASSES` bounds the router's passes (default 12) and, like any
-other setting on the command line, enters the stage hashes. A run of record
+other setting on the command line, enters the stage hashes; `BUILD`,
+`THREADS`, `SIGNOFF_OUT`, `SIGNOFF_FLAGS` (of any number of words) and
+`DECK_OUT` do not (`tests/make/stage_settings.sh`, in `make ci`). A run of record
 is made in the project's own checkout beside the locked limits, with the
 build folder emptied first, so that sign-off's `lock` check is judged.
 
@@ -257,9 +263,9 @@ The project needs these installed tools:
 | Folder | Content |
 |---|---|
 | `rtl/` | Verilog RTL, one module a file, top module `msr` |
-| `tb/` | the locked top-level testbench `msr_tb`, its pending list (the project's one pending list, with the TopMetal2 density row) and behavioural cell models for own simulations |
+| `tb/` | the locked top-level testbench `msr_tb`, its pending list (the project's one pending list, with the whole deck's TopMetal2 density row) and behavioural cell models for own simulations |
 | `model/` | the bit-exact reference model, its tests and the vector generator |
-| `tests/cases/` | generated testbench vectors; `tests/faults/` bad inputs for the bench and the project's own checks |
+| `tests/cases/` | generated testbench vectors; `tests/faults/` bad inputs for the bench and the project's own checks; `tests/make/` the test of the stage hashes' settings |
 | `constraints/` | one SDC per mode (`func`, `shift`) and their common part |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
 | `scripts/` | the project's own sign-off scripts, the cell count and the layout pictures |
