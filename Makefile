@@ -168,7 +168,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS  ?= scripts/scan_shift.py scripts/four_state.py scripts/clock_tree.tcl \
                scripts/gating_share.py scripts/power.py \
                scripts/topmetal2.py scripts/utilization.tcl scripts/fill_cost.tcl \
-               scripts/abstract_trial.tcl
+               scripts/abstract_trial.tcl scripts/reset_paths.tcl
 
 signoff: views
 	signoff run signoff/msr.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
@@ -223,6 +223,7 @@ ci-flow: pdn
 	$(call run_stage,$(DESIGN)/4_global.odb,$(DESIGN)/3_pdn.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl,\
 	  $(OPENROAD) flow/place.tcl 2>&1 | tee $(DESIGN)/4_global.log)
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(DESIGN)/check_floorplan.log
+	RESET_DB=$(DESIGN)/4_global.odb openroad -no_init -no_splash -exit scripts/reset_paths.tcl
 
 CHECK_DB ?= $(DESIGN)/4_global.odb
 

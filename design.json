@@ -3,7 +3,6 @@
   "files": [
     "rtl/msr_clock_gate.v",
     "rtl/msr_sync.v",
-    "rtl/msr_reset_sync.v",
     "rtl/msr_sram.v",
     "rtl/msr_input.v",
     "rtl/msr_corrector.v",

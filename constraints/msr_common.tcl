@@ -145,11 +145,14 @@ set_max_delay $crossing -ignore_clock_latency -from $bist_read_capture -to $bist
 set_false_path -hold -from $bist_read_capture -to $bist_read_output
 
 # ============================================================================
-# Asynchronous reset assertion
+# Reset pins
 # ============================================================================
-# rst_n and presetn clear their two-flop synchronizers at once, asynchronously
-# to both clocks, so each is bounded to one core period from the pin.
+# rst_n and presetn are sampled by their two-flop synchronizers on clk and
+# pclk, so each is bounded to one core period from the pin. Each is given
+# zero delay on its own clock only to keep its paths timed.
+set_input_delay -clock clk  0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 set_max_delay $crossing -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset/*]
 set_max_delay $crossing -ignore_clock_latency -from [get_ports presetn] -to [get_cells u_apb_reset/*]
-# Reset assertion hold and removal are cut, release is timed from the synchronizer
+# Reset pin hold checks are cut, the pins are asynchronous and pass a two-flop synchronizer
 set_false_path -hold -from $resets

@@ -329,16 +329,6 @@ proc next_stage {inst} {
     return [lindex $stages 0]
 }
 
-proc is_tied {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc clock_of_port {port_name} {
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
@@ -357,32 +347,22 @@ proc clock_of_port {port_name} {
 # takes them as they act in the netlist instead. A pin that reaches a flop
 # through buffers alone is synchronized there when the flop is the first
 # stage of a two-flop synchronizer (D reached, Q into exactly one D on the
-# same clock), or a flop of a reset synchronizer (reset pin reached, D tied,
-# Q into the second flop, whose reset pin it also reaches). Synchronized
-# flops get no arc. Any other flop or clock gate the pin reaches takes the
-# interface's 18 ns budget against its clock, so that the model carries
-# setup and hold, or recovery and removal, against that clock.
+# same clock). Synchronized flops get no arc. Any other flop or clock gate
+# the pin reaches takes the interface's 18 ns budget against its clock, so
+# that the model carries setup and hold, or recovery and removal, against
+# that clock.
 set budget 18.0
 set arc_notes {}
 foreach port_name {rst_n presetn bist_en} {
     set net [[$block findBTerm $port_name] getNet]
     lassign [reached_pins $net] found logic
     lassign [reached_pins $net 1] buffered
-    set reset_flops [lsort -unique [lmap pin $buffered {
-        if {[lindex $pin 1] ni {RESET_B SET_B}} continue
-        lindex $pin 0
-    }]]
-
     set synchronized {}
     foreach pin $buffered {
         lassign $pin inst pin_name
         if {[[$inst getMaster] isBlock]} continue
-        set next [next_stage $inst]
-        if {$next eq ""} continue
-        if {$pin_name eq "D"} {
+        if {$pin_name eq "D" && [next_stage $inst] ne ""} {
             lappend synchronized $inst
-        } elseif {$pin_name in {RESET_B SET_B} && $next in $reset_flops && [is_tied $inst D]} {
-            lappend synchronized $inst $next
         }
     }
     set synchronized [lsort -unique $synchronized]

@@ -57,16 +57,20 @@ module msr #(
     wire core_rst_n;
     wire apb_rst_n;
 
-    msr_reset_sync u_core_reset (
-        .clk       (clk),
-        .rst_in_n  (rst_n),
-        .rst_out_n (core_rst_n)
+    // Both edges of each reset are taken on its own clock, with no
+    // asynchronous clear. The synchronized resets reach macro enables,
+    // clock-gate enables and the APB acknowledge, which may change only at
+    // a timed edge.
+    msr_sync u_core_reset (
+        .clk (clk),
+        .d   (rst_n),
+        .q   (core_rst_n)
     );
 
-    msr_reset_sync u_apb_reset (
-        .clk       (pclk),
-        .rst_in_n  (presetn),
-        .rst_out_n (apb_rst_n)
+    msr_sync u_apb_reset (
+        .clk (pclk),
+        .d   (presetn),
+        .q   (apb_rst_n)
     );
 
     // ------------------------------------------------------------------------

@@ -534,7 +534,7 @@ module msr_deconv #(
 
     msr_clock_gate u_output_gate (
         .clk         (group_clk),
-        .enable      (beat | ~rst_n),
+        .enable      ((beat & ~stop) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
     );

@@ -18,8 +18,8 @@ set corners  {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 # pin         modes          reason
 set untimed {
     pprot     {func shift}   "APB4 protection, read by no cell"
-    rst_n     {func shift}   "asserted asynchronously, released through the block's reset synchronizer"
-    presetn   {func shift}   "asserted asynchronously, released through the block's reset synchronizer"
+    rst_n     {func shift}   "sampled by the block's two-flop reset synchronizer"
+    presetn   {func shift}   "sampled by the block's two-flop reset synchronizer"
     scan_en   {func shift}   "held by the mode, 0 in func and 1 in shift"
     in_valid  shift          "pixel input, budgeted in func only"
     in_frame  shift          "pixel input, budgeted in func only"

@@ -15,7 +15,7 @@ import netlist
 NAME = "four_state"
 CHECK_CYCLES = 400
 CORE_RESET_CYCLES = 8
-APB_RESET_CYCLES = 4
+APB_RESET_CYCLES = 6
 MACRO_PINS = ("A_MEN", "A_WEN", "A_REN", "A_BIST_EN", "A_BIST_MEN")
 CONTROL_OUTPUTS = ("out_valid", "out_frame", "pready", "pslverr", "scan_out", "bist_dout")
 

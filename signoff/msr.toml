@@ -88,14 +88,14 @@ reason = "bist_en is a pclk input of the interface with an 18 ns budget, and msr
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.rst_out_n"]
-reason = "core reset pin, asserted asynchronously into its msr_reset_sync and released on clk"
+to = ["u_core_reset.stage1"]
+reason = "core reset pin into its two-flop msr_sync on clk, which asserts and releases the core reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset.stage1", "u_apb_reset.rst_out_n"]
-reason = "APB reset pin, asserted asynchronously into its msr_reset_sync and released on pclk"
+to = ["u_apb_reset.stage1"]
+reason = "APB reset pin into its two-flop msr_sync on pclk, which asserts and releases the APB reset"
 
 # final netlist structure
 [[allow]]
@@ -196,6 +196,13 @@ name    = "own_abstract_trial"
 build   = "tclsh tests/faults/own_abstract_trial.tcl views views"
 command = "make --no-print-directory abstract-trial"
 says    = "cover rule broken (1), first: in_valid on Metal3"
+
+# The reset synchronizers of release 1.3, with their asynchronous clear, on
+# the synthesized netlist
+[[fault]]
+patch   = "tests/faults/own_reset_paths.patch"
+command = "make --no-print-directory synth && RESET_NETLIST=build/msr/1_synth.v openroad -no_init -no_splash -exit scripts/reset_paths.tcl"
+says    = "FAIL  reset_paths: reset paths left untimed"
 
 # The fill's timing cost on a layout whose fill was taken out
 [[fault]]
