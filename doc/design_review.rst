@@ -475,3 +475,114 @@ sign-off bench check of run 023.
        layout are given (sections 12 and 13.1).
      - ``scripts/cell_count.tcl`` and the power check, run 023
      - passing
+
+6 Review of the release 1.4 reset change
+========================================
+
+The change of release 1.4 samples each reset pin with a plain two-flop
+synchronizer, so that both resets are asserted at a timed edge (section 6.2
+of the specification). The specification's reset sections and the
+interface description's reset timing were reviewed against the requirements
+and the two documents, with the RTL read only to see what the design does.
+The review worked the cases below cycle by cycle: a pin falling just before
+and just after an edge, fall and rise with different delays inside the
+9.71 ns bound, each reset at its minimum length, both together, each reset
+in every phase of an APB transfer and during BIST entry and exit, and power-up
+with every flop unknown. It found no serious fault. The derivations of the
+reset edges C2 and P2, the first active edge L + 3, the APB reset's L = 6 and
+the core reset's hold through edge 10 were recomputed and found correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 16 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - An APB reset during BIST clears ``bist_go`` at P2, but the macro
+       samples the old A_BIST_MEN at that edge, so the access presented
+       at P2 is taken, and reads presented at P1 and P2 return zero.
+     - moderate
+     - The interface description (section 6.2) and the specification
+       (section 8.3) give the last access taken and the zero reads.
+     - text
+     - closed
+   * - 2
+     - A pin held low for L cycles was said to be taken by at least L - 1
+       edges and one fewer in the worst case. It is taken by L - 1 to
+       L + 1 edges.
+     - minor
+     - Corrected in section 6.2. The needs tables were already counted
+       with L - 1.
+     - text
+     - closed
+   * - 3
+     - A BIST session whose ``bist_en`` falls before it is active lets a
+       core reset clear the sequencer one edge before the normal exit.
+       No access is taken in such a session.
+     - minor
+     - Stated in section 8.3 and the interface description, section 6.1.
+     - text
+     - closed
+   * - 4
+     - The interface description used C1 without defining it, and the
+       specification gave the acknowledge cut-off in other words.
+     - minor
+     - C1 and P1 are defined in sections 6.1 and 6.2 of the interface
+       description, and section 6.2 of the specification names the same
+       edge.
+     - text
+     - closed
+   * - 5
+     - The APB reset's needs table named a clock gate in front of the APB
+       slave, which has none.
+     - minor
+     - The row reads "slave cleared, request low".
+     - text
+     - closed
+   * - 6
+     - The APB reset's release was given as PREADY low for two to three
+       edges after the rise, which understates how long the slave stays
+       in reset.
+     - minor
+     - The interface description, section 6.2, gives the slave's first
+       active edge.
+     - text
+     - closed
+   * - 7
+     - The port table gives the reset pins the 18 ns budget of the north
+       edge, while the constraints bound them to 9.71 ns into their
+       synchronizers.
+     - minor
+     - None. The table gives the limits' budget of the pins and marks them
+       asynchronous, and the integration notes (section 4) say that the
+       chip times neither.
+     - text
+     - open
+   * - 8
+     - A KCOMMIT write carried out again after an APB reset can leave KPEND
+       set, which the text on repeated writes left out.
+     - minor
+     - Stated in the interface description, section 6.2.
+     - text
+     - closed
+   * - 9
+     - At power-up a core reset alone can leave the APB handshake hung with
+       the request and the acknowledge both high.
+     - minor
+     - The integration notes (section 5) require both resets at power-up.
+     - text
+     - closed
+   * - 10
+     - At BIST exit the read presented at the edge before X0 is due into
+       ``bist_dout`` at X0, where ``bist_dout`` is cleared, so the last
+       read taken cannot be returned. The interface description's BIST
+       table does not say so.
+     - minor
+     - None in this change, which changes no BIST timing.
+     - none
+     - open

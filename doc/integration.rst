@@ -134,8 +134,8 @@ Scan chain 7            shift  pclk    18 ns               18 ns               2
 
 Every minimum input and output delay is 0 ns. The scan budgets apply in
 shift. In the functional mode ``scan_en`` is held at 0, ``scan_in`` is
-ignored and ``scan_out`` is 0. ``rst_n`` and ``presetn`` are asserted
-asynchronously and released into the block's own synchronizers, so the chip
+ignored and ``scan_out`` is 0. ``rst_n`` and ``presetn`` are sampled by the
+block's own two-flop synchronizers on ``clk`` and ``pclk``, so the chip
 times neither. ``bist_en`` acts directly on ``pclk`` flops of the BIST
 sequencer and on the BIST clock gate's enable, so the chip times it against
 ``pclk`` with the BIST budget, setup and hold. On ``clk`` it passes a
@@ -146,8 +146,14 @@ to one ``clk`` period from the pin.
 ========
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``presetn`` for at
-least 4 ``pclk`` cycles, with both clocks running. Either may come at any
-time, alone or together. A core reset clears the input, the pipeline, the
+least 6 ``pclk`` cycles, with both clocks running. Either may come at any
+time, alone or together. Each is sampled on its own clock and takes effect
+at the second edge after the first edge that samples it low, which is the
+first or the second edge after the fall. From the core reset's edge
+``out_valid`` is low and APB transfers that the core has not acknowledged
+end with PSLVERR, and from the APB reset's edge PREADY is low. Until then
+the block runs as before. Both resets are released as the interface
+description gives (section 6). Both resets must be applied at power-up. A core reset clears the input, the pipeline, the
 lanes and the register file and keeps the maps. During BIST it lets the
 session run on and takes effect on the BIST sequencer only at the normal
 exit, so no macro access is cut. An APB reset clears the APB slave and the
@@ -236,6 +242,7 @@ rail must cover both.
 ==============
 
 - ``clk`` must run during any reset, and at 9.71 ns during BIST.
+- ``pclk`` may stop between APB transfers, outside BIST and resets.
 - ``scan_en`` must not rise while BIST is active.
 - ``bist_en`` must stay low for at least two ``pclk`` cycles between
   sessions.
@@ -298,19 +305,17 @@ constrains them for the model alone, after the mode's constraints.
 ===============  ==============================  =====================================================
 Pin              Arcs                            Reason
 ===============  ==============================  =====================================================
-``rst_n``        none                            reaches only the reset pins of the two flops of
-                                                 ``u_core_reset``, which asserts the core reset
-                                                 asynchronously and releases it on ``clk``
-``presetn``      none                            reaches only the reset pins of the two flops of
-                                                 ``u_apb_reset``, which releases the APB reset on
-                                                 ``pclk``
+``rst_n``        none                            reaches only the first stage of ``u_core_reset``,
+                                                 a two-flop synchronizer on ``clk``
+``presetn``      none                            reaches only the first stage of ``u_apb_reset``,
+                                                 a two-flop synchronizer on ``pclk``
 ``bist_en``      setup and hold against          acts directly on the BIST sequencer's ``pclk`` flops
                  ``pclk``, 18 ns budget          and the BIST clock gate's enable; on ``clk`` it
                                                  reaches only a two-flop synchronizer
 ===============  ==============================  =====================================================
 
-No pin acts on a flop's asynchronous reset outside a synchronizer, so the
-models carry no recovery or removal arc.
+No pin acts on a flop's asynchronous reset, so the models carry no recovery
+or removal arc.
 
 9.2 Power data
 --------------
@@ -369,8 +374,8 @@ those below, which the block leaves untimed on purpose.
 Pins                                             Modes         Reason
 ===============================================  ============  =====================================================
 ``pprot``                                        both          APB4 protection, read by no cell
-``rst_n``, ``presetn``                           both          asserted asynchronously, released through the
-                                                               block's reset synchronizer
+``rst_n``, ``presetn``                           both          sampled by the block's two-flop reset
+                                                               synchronizers
 ``scan_en``                                      both          held by the mode, 0 in func and 1 in shift
 ``scan_in``, ``scan_out``                        func          held by ``scan_en`` = 0, timed in shift
 Pixel input and output stream                    shift         budgeted in the functional mode only

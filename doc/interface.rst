@@ -52,7 +52,9 @@ Port            Width  Dir  Clock   Edge   Budget               Function
 ==============  =====  ===  ======  =====  ===================  ==========================================
 
 The minimum reset lengths are 8 ``clk`` cycles for
-``rst_n`` and 4 ``pclk`` cycles for ``presetn``.
+``rst_n`` and 6 ``pclk`` cycles for ``presetn``. Each reset pin is sampled on
+its own clock, and takes effect at the second edge after the first edge that
+samples it low (section 6).
 
 2 Pixel input
 =============
@@ -82,7 +84,8 @@ subframe 3, and the settle gap of 8,704 cycles meets it. A start within two
 cycles of the boundary may or may not raise ``EARLY_FRAME``, which is free.
 The rule applies only while the lanes send a frame whose subframe 3 is
 complete. A start that raises ``EARLY_FRAME`` still starts the new frame,
-unless it also raises ``GAP``.
+unless it also raises ``GAP``. After an ``in_frame`` that raised ``GAP``, an
+``in_frame`` in the next cycle may raise ``GAP`` again, which is free.
 
 A frame is accepted only from a phase 0 subframe, and only while ``CTRL.EN``
 is high. Pixels are dropped without an error while ``CTRL.EN`` is low, during
@@ -108,11 +111,14 @@ The last beat of a full-rate frame comes at most 12,800 cycles after the last
 pixel of subframe 3. This is longer than the settle gap, so the next frame's
 subframe 0 arrives while the lanes still send. A frame whose subframe 3 is
 complete is sent in full whatever happens to the frame being received, except
-on ``EARLY_FRAME``, BIST entry and a core reset. The next frame is sent only
-after its last beat.
+on ``EARLY_FRAME``, BIST entry and a core reset. Within 16 cycles of the last
+pixel of subframe 3, whether an abort stops the frame is free. The next frame
+is sent only after its last beat.
 
 A frame whose subframe 3 is not yet complete stops at once on any abort, and
-a complete one on the three exceptions above. A frame stopped this way is
+a complete one on the three exceptions above. A frame that stops at once
+sends no beat later than two cycles after the pixel that stops it, and none
+after the CTRL write that clears EN completes. A frame stopped this way is
 shorter than 8,192 beats and is not counted in FRAMES, and the next frame
 starts with ``out_frame``.
 
@@ -124,10 +130,13 @@ beat comes at most 4,608 cycles after the last pixel of subframe 3.
 
 The registers are 32 bits wide at word addresses in the ``clk`` domain. Bits
 not listed read as zero and ignore writes. An address not listed, or one with
-PADDR[1:0] not zero, completes with PSLVERR and has no effect. PSTRB masks
+PADDR[1:0] not zero, completes with PSLVERR and has no effect. A write to a
+read-only register completes normally and has no effect. PSTRB masks
 each byte of every write, and a byte not strobed keeps its value. PPROT is
-not used. A transfer takes about six ``pclk`` cycles, plus the wait for a
-free macro slot on the map window.
+not used. The access phase takes at most 6 ``pclk`` cycles for a register
+and 9 for a window access, the wait behind an offset update in flight
+included, when one idle ``pclk`` cycle precedes the transfer, and one cycle
+more when its setup phase follows the previous PREADY cycle at once.
 
 4.1 ID (0x000)
 --------------
@@ -184,6 +193,7 @@ Bits   Name     Access  Reset  Function
 At the first pixel of the first frame after a commit, the lanes load all nine
 coefficients from KERNEL0 to KERNEL2 as they are at that moment, and the
 pending bit clears. A second commit while one is pending changes nothing.
+After a core reset the lanes use a kernel of zeros until the first commit.
 
 4.5 STATUS (0x010)
 ------------------
@@ -193,8 +203,12 @@ STATUS shows the state of the input, the lanes, BIST and the kernel commit.
 =====  ===========  ======  =====  ============================================
 Bits   Name         Access  Reset  Function
 =====  ===========  ======  =====  ============================================
-0      WAIT_P0      RO      1      the input waits for a phase 0 subframe
-1      DRAIN_BUSY   RO      0      the lanes are sending a frame
+0      WAIT_P0      RO      1      the input drops pixels until a phase 0
+                                   subframe starts (after a reset, BIST,
+                                   CTRL.EN low or a tag error)
+1      DRAIN_BUSY   RO      0      the lanes are sending a frame, from the
+                                   first row of subframe 3 in phase bank 3
+                                   until the frame's last beat or its stop
 2      BIST_ACTIVE  RO      0      BIST is being entered, active or being left
 3      KPEND        RO      0      a kernel commit is pending
 =====  ===========  ======  =====  ============================================
@@ -228,6 +242,9 @@ Bits   Name    Access  Reset  Function
 =====  ======  ======  =====  ================================================
 15:0   COUNT   RO      0      incremented with the last beat of a frame, wraps
 =====  ======  ======  =====  ================================================
+
+ERRORS, WAIT_P0 and KPEND show a pixel's event within three ``clk`` cycles,
+and DRAIN_BUSY and FRAMES the last beat within one.
 
 4.8 KERNEL0 to KERNEL2 (0x020, 0x024, 0x028)
 --------------------------------------------
@@ -294,7 +311,10 @@ offset map                          in flight waits until the update has written
                                     wait at most one pixel group for a slot.
 APB window and pipeline on a        Interleaver and lanes go first. A read returns the bank as it is at
 phase bank                          its slot. A write during a frame changes the output if it lands
-                                    before the lanes fetch the word, which is free.
+                                    before the lanes fetch the word, which is free. A group of four
+                                    pixels is in its bank once five more pixels have been taken after
+                                    its last pixel, or about 22 cycles after the last pixel before a
+                                    pause.
 KERNEL writes during a frame        Read back at once. The lanes change only at the first pixel of the
                                     first frame after a commit. Whether a write or commit that
                                     completes within a few cycles of that pixel is included is free.
@@ -303,15 +323,19 @@ a frame
 CTRL.EN cleared during a frame      The frame being received is aborted and later pixels are dropped.
 Tag error or CTRL.EN cleared while  The frame being received is aborted. A previous frame whose
 the lanes send the previous frame   subframe 3 is complete is sent in full and counted in FRAMES.
+                                    Within 16 cycles of the last pixel of subframe 3, whether an
+                                    abort stops the frame is free.
 Phase 0 ``in_frame`` before 6,272   ``EARLY_FRAME``. The previous frame stops at once, short and not
 beats of the previous frame are     counted, and the pixel starts the new frame.
 sent (section 2)
 Phase 0 ``in_frame`` that raises    ``GAP``, and the subframe is not taken. The previous frame stops or
 ``GAP`` after subframe 3            is sent in full by the rule for ``EARLY_FRAME`` above, and whether
                                     ``EARLY_FRAME`` is also set is free. Within 16 cycles of the last
-                                    pixel the previous frame may stop in any case, which is free.
+                                    pixel whether the previous frame stops is free.
 STEP write with K outside 2 to 8    PSLVERR, STEP unchanged.
-ERRORS clear and a new error        The bit stays set.
+ERRORS clear and a new error        The bit stays set if the error comes in or after the cycle in which
+                                    the clear takes effect. For an error during the clearing transfer,
+                                    which of the two happens is free.
 BIST entry during traffic           The frame being received is aborted and the frame on the output
                                     stops at once, even if its subframe 3 is complete (short frame).
                                     Pixels are dropped during BIST, and after exit the input waits
@@ -320,9 +344,9 @@ APB window access during BIST       PSLVERR and no memory effect, from the cycle
                                     ``bist_en`` high until the exit is complete. A window access that
                                     the core started earlier completes normally before the macros
                                     switch. Every other register stays accessible.
-Core reset during an APB transfer   A transfer that the core acknowledged before the reset returns
-                                    what it captured. One that it had not acknowledged completes with
-                                    PSLVERR and has had no effect.
+Core reset during an APB transfer   A transfer that the core acknowledged at C1 or earlier (section
+                                    6.1) returns what it captured. One that it had not acknowledged
+                                    completes with PSLVERR and has had no effect.
 APB reset during an APB transfer    The slave is cleared and drops the request. The access takes
                                     effect if the core saw the request before it fell, which is free.
                                     The core drops its acknowledge when it sees the request fall, and
@@ -336,13 +360,16 @@ APB reset during an APB transfer    The slave is cleared and drops the request. 
 --------------
 
 ``rst_n`` clears the input, the pipeline, the lanes, the register file and
-the BIST sequencer. It aborts the frame being received and stops the frame on
-the output at once, and the maps and phase banks keep their content. Pixels
-are dropped during it and afterwards, because CTRL.EN is then low. The
-outputs ``out_valid`` and ``out_frame`` are low during it.
+the BIST sequencer. It takes effect at C2, the second ``clk`` edge after C0,
+the first edge that samples ``rst_n`` low, with C1 between them, and C0 is
+the first or the second edge after the fall. Until C2 the block runs as before. At C2 it aborts the
+frame being received and stops the frame on the output, and the maps and
+phase banks keep their content. ``out_valid`` and ``out_frame`` are low from
+C2 until after the reset. Pixels are dropped from C2 on, during the reset and
+afterwards, because CTRL.EN is then low.
 
 APB transfers during a core reset complete with PSLVERR and no effect, unless
-acknowledged before it (section 5). A transfer whose access phase starts at
+the core acknowledged them at C1 or earlier (section 5). A transfer whose access phase starts at
 least one ``pclk`` period after ``rst_n`` rises completes normally. One that
 starts earlier completes either normally or with PSLVERR and no effect, which
 is free.
@@ -353,25 +380,34 @@ the macros back (section 7), and is cleared only then if ``rst_n`` is still
 low. BIST accesses carry on through the reset, A_BIST_EN falls only at the
 normal exit, and the pixel input, the output stream and the APB window stay
 off as in any BIST session until that exit. The rest of the core is reset at
-once, so after the exit the registers read their reset values and the input
-waits for phase 0. ``rst_n`` may be asserted at any time, for at least its
-minimum length.
+C2, so after the exit the registers read their reset values and the input
+waits for phase 0. A session whose ``bist_en`` falls before it is active takes
+no BIST access, and a core reset may clear its sequencer before the normal
+exit. ``rst_n`` may be asserted at any time, for at least its minimum length.
 
 6.2 APB reset
 -------------
 
-``presetn`` clears the APB slave and the ``pclk`` side of BIST. The core and
-its registers keep running, and pixels and beats flow as before. PREADY is low
-during the reset and for two to three ``pclk`` edges after ``presetn`` rises.
+``presetn`` clears the APB slave and the ``pclk`` side of BIST. It takes
+effect at P2, the second ``pclk`` edge after P0, the first edge that samples
+``presetn`` low, with P1 between them, and P0 is the first or the second edge
+after the fall. The core and its registers keep running, and pixels and beats
+flow as before. PREADY is low from P2. The slave is held in reset through the
+second or third ``pclk`` edge after ``presetn`` rises, and takes a transfer
+from the third or fourth edge on. PREADY stays low until that transfer
+completes.
 A transfer presented then waits, and completes normally once the slave is out
 of reset and the core has dropped any earlier acknowledge. If the master keeps
 presenting a transfer across the reset, the slave carries it out again, so a
 write can take effect twice. That changes no register except that an ERRORS
-bit set between the two writes is cleared.
+bit set between the two writes is cleared, and a KCOMMIT write can leave
+KPEND set again.
 
-During BIST an APB reset turns A_BIST_MEN off. Accesses are taken again from
-the eighth ``pclk`` edge after the first edge out of reset at which
-``bist_en`` is sampled high.
+During BIST an APB reset turns A_BIST_MEN off at P2. The access presented at
+P2 is the last one taken, and ``bist_dout`` is cleared at P2 and held at zero
+until the slave's first active edge, so reads presented at P1 and P2 return
+zero. Accesses are taken again from the eighth ``pclk`` edge after the first edge, from the third that
+samples ``presetn`` high on, at which ``bist_en`` is sampled high.
 
 7 BIST bus
 ==========
@@ -391,13 +427,15 @@ Read presented at edge n, data on ``bist_dout``          after n + 1, until n + 
 ``bist_sel`` sampled for the read of edge n              n + 1
 Last access taken                                        the edge before X0
 ``bist_dout`` cleared                                    X0
-Functional access resumes, input waits for phase 0       about 70 ns after X0
+Functional access resumes, input waits for phase 0       at most 8 ``clk`` cycles after X0
 =======================================================  ================================
 
 A write goes to every macro whose ``bist_men`` bit is set, with ``bist_bm``
 as a bit mask. Read data passes from the macro through its wrapper's capture
 register on ``clk`` and is registered into ``bist_dout`` at edge n + 1, so
-``clk`` must run at its 9.71 ns period during BIST. A read can be presented at
+``clk`` must run at its 9.71 ns period during BIST. A read needs the
+``bist_men`` bit of the macro that ``bist_sel`` picks. A phase 0 start before
+functional access resumes may be dropped, which is free. A read can be presented at
 every edge. ``bist_dout`` is zero while ``bist_en`` is low. ``bist_en``
 must stay low for at least two ``pclk`` cycles between BIST sessions. The
 macros' rule of no access in the cycle before and after A_BIST_EN changes is

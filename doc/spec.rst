@@ -361,21 +361,24 @@ uncertainty 0.05 ns in both modes.
 6.2 Resets
 ----------
 
-``rst_n`` and ``presetn`` are active low. Each is asserted asynchronously at
-a two-flop synchronizer and released on its own clock. The logic behind it
-uses the synchronized reset synchronously, and every clock gate in front of
-flops with a reset is enabled while that reset is active. Pure data registers
-that are always loaded before a reset valid flag lets them be used (the
-capture registers, the held APB request, the lane data pipeline, and the
+``rst_n`` and ``presetn`` are active low. Each is sampled by a two-flop
+synchronizer (``msr_sync``) on its own clock, so it is both asserted and
+released at a clock edge. The synchronizer has no asynchronous clear, because
+the synchronized reset reaches the macros' enables, the clock-gate enables
+and the APB acknowledge, which must change only at a timed edge. The logic
+behind it uses the synchronized reset synchronously, and every clock gate in
+front of flops with a reset is enabled while that reset is active. Pure data
+registers that are always loaded before a reset valid flag lets them be used
+(the capture registers, the held APB request, the lane data pipeline, and the
 front end's pixel stages, line buffer words, taps and map word registers) may
 go without reset. The line buffer's pointers are reset.
 
 A core reset (``rst_n``) clears the input, the pipeline, the lanes and the
 register file, and leaves the maps as they are. Pixels are dropped during it.
-It clears the BIST sequencer only outside a BIST session (section 8.3). An APB reset (``presetn``) clears the APB slave and the
-``pclk`` side of BIST.
+It clears the BIST sequencer only outside a BIST session (section 8.3). An APB
+reset (``presetn``) clears the APB slave and the ``pclk`` side of BIST.
 
-The minimum length of ``rst_n`` is 8 ``clk`` cycles, and of ``presetn`` 4
+The minimum length of ``rst_n`` is 8 ``clk`` cycles, and of ``presetn`` 6
 ``pclk`` cycles.
 
 The effect of each reset alone is summarized below.
@@ -389,48 +392,58 @@ Registers            reset values                               unchanged
 Maps, phase banks    unchanged                                  unchanged
 APB slave            keeps running, sees ready low              cleared, request dropped, PREADY low
 Core acknowledge     kept until the request falls               dropped when the request falls
-BIST sequencer       cleared once a BIST session has ended          unchanged
+BIST sequencer       cleared once a BIST session has ended      unchanged
                      (section 8.3)
 ``pclk`` BIST side   unchanged                                  cleared, ``A_BIST_MEN`` off
 ===================  =========================================  =========================================
 
-The minimum lengths cover the needs listed below. The core's are counted in
-``clk`` cycles from the fall of ``rst_n``.
+A reset pin reaches its synchronizer within the 9.71 ns bound, so its fall is
+taken by the first or the second edge after it, and the logic behind is
+cleared at the second edge after the one that took it. A pin held low for L
+cycles is taken low by L - 1 to L + 1 consecutive edges, L - 1 where the fall
+arrives late and the rise early, and the logic is held in reset for as many
+edges. The release follows the same path, so the logic's first active
+edge is edge L + 3 or later, counting from the fall.
+
+The core's needs are counted in ``clk`` edges from the fall of ``rst_n``.
 
 =============================================================  ==========
-Need of ``rst_n``                                              Cycles
+Need of ``rst_n``                                              Edge
 =============================================================  ==========
-Gate latches take the reset enable in the next low phase       1
-First edge through root and leaf gates clears every flop       1
-Request raised before the reset reaches the register file      3
+Fall taken by the synchronizer's first stage                   2
+Synchronized reset low                                         3
+Gate latches take the reset enable in the low phase, and the   4
+next edge through root and leaf gates clears every flop
+Request raised before the fall seen by the register file       4
+BIST history known and sequencer cleared at power-up           10
+(about 80 ns, section 8.3)
 =============================================================  ==========
 
-A leaf gate's latch is transparent while its clock is low, and that clock is
-held low while the root gate above it is off, so both levels open for the
-same edge. A request raised before the reset arrives within the 9.71 ns bound
-and two synchronizer edges, so with 8 cycles it is always seen during the
-reset. Ready then stays low after the reset, and the transfer completes with
-PSLVERR unless the core acknowledged it before the reset. Ready stays low for
-the reset and at least three more cycles (two to release the synchronizer,
-one to see the request low), at least 107 ns, so every core reset is sampled
-low by at least two ``pclk`` edges.
+A request raised before the fall arrives within the 9.71 ns bound and two
+synchronizer edges, so it is always seen during the reset. Ready then stays
+low after the reset until the core sees the request low, and the transfer
+completes with PSLVERR unless the core acknowledged it at the edge before the
+reset takes effect or earlier. A
+core reset of 8 cycles holds the logic through edge 10, 87 to 97 ns after
+the fall, which covers the power-up clear of the BIST sequencer.
 
 The APB reset's needs are counted in ``pclk`` edges from the fall of
 ``presetn``.
 
 =============================================================  ==========
-Need of ``presetn``                                            Edges
+Need of ``presetn``                                            Edge
 =============================================================  ==========
-Gate latch opens, then the slave's request clears              2
-Core sees the request fall and drops its acknowledge           1
-Fall of the acknowledge through the ``pclk`` synchronizer      2
+Fall taken by the synchronizer's first stage                   2
+Synchronized reset low                                         3
+Slave cleared, request low                                     4
+Core sees the request fall and drops its acknowledge           5
+Fall of the acknowledge through the ``pclk`` synchronizer      7
 =============================================================  ==========
 
-The acknowledge of the old transfer is therefore low at the slave by edge 5.
-After ``presetn`` rises the synchronizer holds the slave in reset for two more
-edges, so with a length of L cycles its first active edge is edge L + 3 or
+The acknowledge of the old transfer is therefore low at the slave by edge 7.
+With a length of L cycles the slave's first active edge is edge L + 3 or
 later. The slave must not see an old acknowledge as the answer to a new
-request, which needs L + 3 > 5. L = 4 leaves one edge of margin.
+request, which needs L + 3 > 7. L = 6 leaves one edge of margin.
 
 6.3 Modes and scan
 ------------------
@@ -605,7 +618,7 @@ Signal                        Direction    Scheme
 ``bist_go``                   pclk to clk  two-flop synchronizer
 BIST read                     clk to pclk  six capture registers, clocked in every
                                            cycle during BIST, into ``u_bist/bist_dout``
-``rst_n``, ``presetn``        pin          reset synchronizer, asynchronous assertion
+``rst_n``, ``presetn``        pin          two-flop synchronizer
 ============================  ===========  ===========================================
 
 The kit's Liberty has no arc from ``A_BIST_CLK`` to ``A_DOUT``. During BIST
@@ -642,7 +655,10 @@ the sequencer's idle cycles around every change (section 8).
 
 Every register lives in the ``clk`` domain. The APB slave passes each
 transfer to the register file by a four-phase handshake and holds PREADY low
-until the result is back, so a transfer takes about six ``pclk`` cycles.
+until the result is back. The access phase takes at most 6 ``pclk`` cycles
+for a register and 9 for a window access, the wait behind an offset update in
+flight included, when one idle ``pclk`` cycle precedes the transfer, and one
+cycle more when its setup phase follows the previous PREADY cycle at once.
 
 7.1 Register map
 ----------------
@@ -816,21 +832,29 @@ condition on which the exit clears A_BIST_EN (section 8.2), so a core reset
 takes effect on the sequencer at the normal exit's edge or later, and BIST
 accesses carry on through it. Until then ``bist_active`` and ``func_hold``
 stay high, and the pixel input, the output stream and the APB window stay off
-as in any BIST session. The rest of the core is reset at once. A session
-entered while ``rst_n`` is low runs in the same way. The three-cycle history
+as in any BIST session. The rest of the core is reset as in section 6.2. A
+session entered while ``rst_n`` is low runs in the same way. The three-cycle history
 of ``bist_en`` has no reset and is flushed by ``clk`` three cycles after the
 synchronizer's output is known. At power-up, with ``bist_en`` low, the history
 and the synchronized ``bist_go`` are known and the sequencer cleared within
 the first ``pclk`` edge and four ``clk`` edges, about 80 ns, inside the 10
-cycles (97 ns) for which the shortest core reset holds the sequencer.
+edges (at least 87 ns) for which the shortest core reset holds the sequencer
+(section 6.2). If ``bist_en`` falls before the session is active, a core reset
+clears the sequencer three cycles after the synchronized ``bist_en`` falls,
+which can be before the normal exit. No BIST access is taken in such a
+session.
 
 ``scan_en`` must not rise while BIST is active, because shift forces
 A_BIST_EN low at once. ``bist_en`` must stay low for at least two ``pclk``
 cycles between two BIST sessions, so that the ``clk`` side sees the fall.
 
-An APB reset during BIST turns A_BIST_MEN off and leaves A_BIST_EN set. After
-it, accesses are taken again from the eighth ``pclk`` edge after the first
-edge out of reset at which ``bist_en`` is sampled high.
+An APB reset during BIST turns A_BIST_MEN off at the second ``pclk`` edge
+after the first that samples ``presetn`` low, and leaves A_BIST_EN set. The
+access presented at that edge is the last one taken, and ``bist_dout`` is
+cleared there and held at zero until the slave's first active edge. After the
+reset, accesses are taken again from the eighth ``pclk`` edge after the first
+edge, from the third that samples ``presetn`` high on, at which ``bist_en`` is
+sampled high.
 
 9 Units
 =======
@@ -918,9 +942,10 @@ and ``flush_busy`` falls in L+7.
 
 A pause in the pixel stream holds the pixels in flight for 16 cycles. The
 input unit then raises ``stream_idle``, and the corrector and the updater
-take steps until they hold no pixel or delta, so that every offset update is
-written within about 26 cycles of the pixel that completes it, whatever
-follows. At half rate the one-cycle gaps never reach 16 cycles.
+take steps until they hold no pixel or delta, so that an offset update is
+written once ten more pixels have been taken after the one that completes
+it, or about 26 cycles after the last pixel before a pause of 16 cycles or
+more. At half rate the one-cycle gaps never reach 16 cycles.
 
 A frame abort clears, in its own cycle, the corrector's valid flags, its
 flush flag and its second read-in-flight bit, the updater's sum and group
