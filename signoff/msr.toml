@@ -123,6 +123,11 @@ built     = "$build/msr/views/msr_*.lib"
 patch = "tests/faults/bist_reset_cut.patch"
 fails = "bench:run/test=bist_reset"
 
+# A stop that loads out_data with the beat it drops
+[[fault]]
+patch = "tests/faults/output_hold_stop.patch"
+fails = "bench:run/test=tags"
+
 # Each own check is run on a copy with one bad input. The RTL faults rebuild
 # only what their check reads, and the layout faults damage the final files.
 [[fault]]
