@@ -359,20 +359,20 @@ APB reset during an APB transfer    The slave is cleared and drops the request. 
 6.1 Core reset
 --------------
 
-``rst_n`` clears the input, the pipeline, the lanes, the register file and
-the BIST sequencer. It takes effect at C2, the second ``clk`` edge after C0,
-the first edge that samples ``rst_n`` low, with C1 between them, and C0 is
-the first or the second edge after the fall. Until C2 the block runs as before. At C2 it aborts the
-frame being received and stops the frame on the output, and the maps and
-phase banks keep their content. ``out_valid`` and ``out_frame`` are low from
-C2 until after the reset. Pixels are dropped from C2 on, during the reset and
-afterwards, because CTRL.EN is then low.
+``rst_n`` clears the input, the pipeline, the lanes, the register file and the
+BIST sequencer. It takes effect at C2, the second ``clk`` edge after C0, the
+first edge that samples ``rst_n`` low, with C1 between them, and C0 is the
+first or the second edge after the fall. Until C2 the block runs as before. At
+C2 it aborts the frame being received and stops the frame on the output, and
+the maps and phase banks keep their content. ``out_valid`` and ``out_frame``
+are low after C2 until the logic leaves reset. Pixels are dropped from C2 on,
+during the reset and afterwards, because CTRL.EN is then low.
 
 APB transfers during a core reset complete with PSLVERR and no effect, unless
-the core acknowledged them at C1 or earlier (section 5). A transfer whose access phase starts at
-least one ``pclk`` period after ``rst_n`` rises completes normally. One that
-starts earlier completes either normally or with PSLVERR and no effect, which
-is free.
+the core acknowledged them at C1 or earlier (section 5). A transfer whose
+access phase starts at least one ``pclk`` period after ``rst_n`` rises
+completes normally. One that starts earlier completes either normally or with
+PSLVERR and no effect, which is free.
 
 A core reset during BIST does not end the session. The BIST sequencer keeps
 its state while ``bist_en`` is high and until the normal exit has switched
@@ -392,7 +392,7 @@ exit. ``rst_n`` may be asserted at any time, for at least its minimum length.
 effect at P2, the second ``pclk`` edge after P0, the first edge that samples
 ``presetn`` low, with P1 between them, and P0 is the first or the second edge
 after the fall. The core and its registers keep running, and pixels and beats
-flow as before. PREADY is low from P2. The slave is held in reset through the
+flow as before. PREADY is low after P2. The slave is held in reset through the
 second or third ``pclk`` edge after ``presetn`` rises, and takes a transfer
 from the third or fourth edge on. PREADY stays low until that transfer
 completes.

@@ -155,38 +155,72 @@ proc slew_misses {} {
 # driving buffer or beside any other driver, because a slew repair of the
 # whole routed design touched so many nets that the router was far from
 # clean after five passes (runs/005_first_route.rst). Capacitance misses are
-# reported and left.
-set mended 0
+# reported and left. The misses are grouped by net first, and each net gets
+# one buffer: a miss at the driver's own output moves every load of the net
+# to it, and misses at loads move those loads alone.
+set missed_loads [dict create]
+set missed_drivers [dict create]
 foreach pin_name [slew_misses] {
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+        dict set missed_drivers [$net getName] 1
+    } else {
+        dict lappend missed_loads [$net getName] $iterm
+    }
+}
+
+set mended 0
+foreach net_name [lsort -unique [concat [dict keys $missed_drivers] [dict keys $missed_loads]]] {
+    set net [$block findNet $net_name]
     set driver NULL
+    set loads {}
     foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
             set driver $other
+        } elseif {[$other isInputSignal]} {
+            lappend loads $other
         }
     }
     if {$driver eq "NULL"} {
-        utl::warn FLW 78 "slew miss at $pin_name has no cell driver, left"
+        utl::warn FLW 78 "slew miss on $net_name has no cell driver, left"
         continue
     }
     set driver_inst [$driver getInst]
     if {[regexp {^sg13g2_buf_[124]$} [[$driver_inst getMaster] getName]]} {
         $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
     } else {
+        if {![dict exists $missed_drivers $net_name]} {
+            set loads [dict get $missed_loads $net_name]
+        }
         lassign [$driver_inst getLocation] x y
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_slew_buffer_$mended]
         set output [odb::dbNet_create $block eco_slew_net_$mended]
         [$buffer findITerm A] connect $net
-        $iterm disconnect
-        $iterm connect $output
+        foreach load $loads {
+            $load disconnect
+            $load connect $output
+        }
         [$buffer findITerm X] connect $output
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
     }
     incr mended
 }
-utl::info FLW 79 "$mended slew misses mended at their drivers"
+
+# Every net keeps one driver
+foreach net [$block getNets] {
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        }
+    }
+    if {$drivers > 1} {
+        utl::error FLW 80 "[$net getName] has $drivers drivers after the slew mending"
+    }
+}
+utl::info FLW 79 "slew misses mended on $mended nets at their drivers"
 
 # Timing repair
 if {$setup < $setup_margin} {
