@@ -276,8 +276,9 @@ next ``clk`` edge with no logic between them.
 At one pixel a cycle the gain map is busy 25% of the time and the offset map
 75%. A phase bank is read for three words in every eight lane cycles (37.5%),
 and bank 3 also takes one interleaver write in four cycles while subframe 3
-arrives, 62.5% in all. Port C is left at least one cycle in four on every
-macro.
+arrives, 62.5% in all. Port C is left one cycle in four on every macro on
+average, and a phase bank can hold it off for up to 8 cycles in a row (5 at
+full rate).
 
 The schedule of every port at full rate is given below. A pixel group is the
 four cycles in which pixels with columns 4j to 4j+3 arrive.
@@ -701,7 +702,7 @@ A map window access waits for a free slot of the addressed macro (port C).
 A window write to the offset map also waits while the updater holds a
 read-modify-write of the same word, so an APB write lands wholly before the
 update reads the word or wholly after it writes it back. A write to any other
-offset word does not wait for the updater, so the wait is bounded by one pixel
+offset word waits only for a free slot, so the wait is bounded by one pixel
 group. The register file latches the address, data and direction of a
 request when it first sees it. A window access with MAP 6 or 7, and any window
 access while BIST is active or being entered, completes with PSLVERR and has
