@@ -491,6 +491,7 @@ in every phase of an APB transfer and during BIST entry and exit, and power-up
 with every flop unknown. It found no serious fault. The derivations of the
 reset edges C2 and P2, the first active edge L + 3, the APB reset's L = 6 and
 the core reset's hold through edge 10 were recomputed and found correct.
+The own four-state check found case 11 afterwards on the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -586,3 +587,18 @@ the core reset's hold through edge 10 were recomputed and found correct.
      - None in this change, which changes no BIST timing.
      - none
      - open
+   * - 11
+     - At power-up the BIST sequencer is cleared only once the APB reset
+       has cleared ``bist_go`` at its P2 and the ``clk`` side has taken
+       the level, about 200 ns after both resets fall. A core reset of 8
+       cycles ends first, and the sequencer keeps its power-up state. The
+       review had taken ``bist_go`` as known at the first ``pclk`` edge, as
+       with the former asynchronous clear. The own four-state check found
+       it on the synthesized netlist (8,946 unknown control samples, the
+       RTL none).
+     - serious
+     - At power-up ``presetn`` falls no later than ``rst_n`` and ``rst_n``
+       stays low for at least 24 cycles (sections 6.2 and 8.3, the
+       integration notes, section 5).
+     - ``scripts/four_state.py`` at the power-up length, run 043
+     - passing

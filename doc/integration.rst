@@ -153,7 +153,10 @@ first or the second edge after the fall. From the core reset's edge
 ``out_valid`` is low and APB transfers that the core has not acknowledged
 end with PSLVERR, and from the APB reset's edge PREADY is low. Until then
 the block runs as before. Both resets are released as the interface
-description gives (section 6). Both resets must be applied at power-up. A core reset clears the input, the pipeline, the
+description gives (section 6). At power-up both resets must be applied,
+``presetn`` falling no later than ``rst_n``, and ``rst_n`` must stay low for
+at least 24 ``clk`` cycles, so that the core reset still holds the BIST
+sequencer when the APB reset's clear of ``bist_go`` reaches it. A core reset clears the input, the pipeline, the
 lanes and the register file and keeps the maps. During BIST it lets the
 session run on and takes effect on the BIST sequencer only at the normal
 exit, so no macro access is cut. An APB reset clears the APB slave and the

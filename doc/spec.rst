@@ -380,7 +380,8 @@ It clears the BIST sequencer only outside a BIST session (section 8.3). An APB
 reset (``presetn``) clears the APB slave and the ``pclk`` side of BIST.
 
 The minimum length of ``rst_n`` is 8 ``clk`` cycles, and of ``presetn`` 6
-``pclk`` cycles.
+``pclk`` cycles. At power-up ``presetn`` must fall no later than ``rst_n``,
+and ``rst_n`` must stay low for at least 24 ``clk`` cycles (section 8.3).
 
 The effect of each reset alone is summarized below.
 
@@ -416,17 +417,19 @@ Synchronized reset low                                         3
 Gate latches take the reset enable in the low phase, and the   4
 next edge through root and leaf gates clears every flop
 Request raised before the fall seen by the register file       4
-BIST history known and sequencer cleared at power-up           10
-(about 80 ns, section 8.3)
+BIST sequencer cleared at power-up, after the APB reset's      22
+clear of ``bist_go`` (about 200 ns, section 8.3)
 =============================================================  ==========
 
 A request raised before the fall arrives within the 9.71 ns bound and two
 synchronizer edges, so it is always seen during the reset. Ready then stays
 low after the reset until the core sees the request low, and the transfer
 completes with PSLVERR unless the core acknowledged it at the edge before the
-reset takes effect or earlier. A
-core reset of 8 cycles holds the logic through edge 10, 87 to 97 ns after
-the fall, which covers the power-up clear of the BIST sequencer.
+reset takes effect or earlier. A core reset of 8 cycles holds the logic
+through edge 10, 87 to 97 ns after the fall, six edges beyond the other
+needs. The power-up clear of the BIST sequencer needs the logic held through
+edge 22, so at power-up the reset is 24 cycles long and holds it through
+edge 26, at least 243 ns after the fall.
 
 The APB reset's needs are counted in ``pclk`` edges from the fall of
 ``presetn``.
@@ -837,10 +840,14 @@ as in any BIST session. The rest of the core is reset as in section 6.2. A
 session entered while ``rst_n`` is low runs in the same way. The three-cycle history
 of ``bist_en`` has no reset and is flushed by ``clk`` three cycles after the
 synchronizer's output is known. At power-up, with ``bist_en`` low, the history
-and the synchronized ``bist_go`` are known and the sequencer cleared within
-the first ``pclk`` edge and four ``clk`` edges, about 80 ns, inside the 10
-edges (at least 87 ns) for which the shortest core reset holds the sequencer
-(section 6.2). If ``bist_en`` falls before the session is active, a core reset
+is known within four ``clk`` edges, but ``bist_go`` only once the APB reset
+has cleared it. That is at the APB reset's P2, at most four ``pclk`` edges
+(160 ns) after ``presetn`` falls, and the ``clk`` synchronizer takes the
+cleared level within the 9.71 ns bound and two more edges, so the sequencer
+is cleared by about 200 ns. The core reset must still hold the sequencer
+then, so at power-up ``presetn`` must fall no later than ``rst_n``, and
+``rst_n`` must stay low for at least 24 cycles, which holds the logic through
+edge 26, at least 243 ns after the fall (section 6.2). If ``bist_en`` falls before the session is active, a core reset
 clears the sequencer three cycles after the synchronized ``bist_en`` falls,
 which can be before the normal exit. No BIST access is taken in such a
 session.

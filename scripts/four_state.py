@@ -14,7 +14,7 @@ import netlist
 
 NAME = "four_state"
 CHECK_CYCLES = 400
-CORE_RESET_CYCLES = 8
+CORE_RESET_CYCLES = 24
 APB_RESET_CYCLES = 6
 MACRO_PINS = ("A_MEN", "A_WEN", "A_REN", "A_BIST_EN", "A_BIST_MEN")
 CONTROL_OUTPUTS = ("out_valid", "out_frame", "pready", "pslverr", "scan_out", "bist_dout")
@@ -88,7 +88,7 @@ module {top};
         forever #20 pclk = ~pclk;
     end
 
-    // both resets at their minimum length from time zero
+    // both resets from time zero, rst_n at its power-up length
     initial begin
         repeat ({CORE_RESET_CYCLES}) @(posedge clk);
         #1 rst_n = 1;
