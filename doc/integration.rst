@@ -8,10 +8,10 @@ Embroidery-MSR integration notes
 ``msr`` is a hard block of one flat level on IHP SG13G2. It takes raw pixels
 at its west edge, sends the sharpened 128x128 frame at its east edge, and is
 configured, tested and clocked through a pin channel on its north edge. The
-figures in these notes come from run 036 (release 1.3, commit 3bfcad9)
-unless a table says otherwise. Release 1.3 adds filler cells and metal fill
-to the layout of release 1.2 (run 034) and changes no wire, so its clock
-and timing figures are release 1.2's. The ports and their protocols are given in the interface
+figures in these notes come from runs 043 and 044 (release 1.4, the layout
+of commit 273c2d3) unless a table says otherwise. Release 1.4 is a new
+layout of the RTL with the two-flop reset synchronizers, in release 1.3's
+outline and pins. The ports and their protocols are given in the interface
 description, and the design in the specification.
 
 2 Abstract
@@ -99,20 +99,18 @@ formatter should be clocked at about that mean arrival at the same corner.
 Corner                  Insertion  Skew      Macro ``A_CLK``   Port registers,
                                                                ``clk`` / ``pclk``
 ======================  =========  ========  ================  ===================
-Slow, 1.08 V, 125 C     2.507 ns   0.262 ns  2.290 to 2.357    2.270 / 1.638 ns
-Typical, 1.20 V, 25 C   1.575 ns   0.164 ns  1.455 to 1.492    1.431 / 1.018 ns
-Fast, 1.32 V, -40 C     1.053 ns   0.135 ns  0.982 to 1.006    0.954 / 0.668 ns
+Slow, 1.08 V, 125 C     2.433 ns   0.265 ns  2.186 to 2.279    2.187 / 1.622 ns
+Typical, 1.20 V, 25 C   1.541 ns   0.179 ns  1.382 to 1.435    1.376 / 1.011 ns
+Fast, 1.32 V, -40 C     1.039 ns   0.136 ns  0.938 to 0.977    0.916 / 0.662 ns
 ======================  =========  ========  ================  ===================
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew at the slow corner. The
 macros' clock pins are scheduled about 0.05 ns ahead of the registers that
-capture their data. Release 1.1 had 2.650 ns of insertion and 0.470 ns of
-skew at the slow corner, with the port registers at 2.257 / 1.982 ns. The
-pclk registers now have a tap of their own, and their mean arrival is
-0.34 ns earlier than in release 1.1 (0.33 ns earlier than in release 1.2's
-first layout, run 030, at 1.971 ns): a chip that balanced its APB port
-registers to release 1.1 must clock them about 0.34 ns earlier at the slow
-corner, and its ``clk`` port registers about 0.01 ns later.
+capture their data. Release 1.3 had 2.507 ns of insertion and 0.262 ns of
+skew at the slow corner, with the port registers at 2.270 / 1.638 ns, so a
+chip that balanced its port registers to release 1.3 must clock its ``clk``
+port registers about 0.08 ns earlier at the slow corner and its ``pclk``
+port registers about 0.02 ns earlier.
 
 4 Port budgets
 ==============
@@ -217,26 +215,27 @@ no pixels over 20,000 cycles.
 ======  =========  ====================  ============  ==========  ===========
 Load    Corner     Standard cells, mW    Macros, mW    Total, mW   Cells/full
 ======  =========  ====================  ============  ==========  ===========
-Idle    slow       1.665                 0.031         1.696       12.1%
-Half    slow       11.031                0.689         11.720      80.2%
-Full    slow       13.748                0.719         14.468      100.0%
-Idle    typical    2.044                 0.005         2.049       12.3%
-Half    typical    13.287                0.901         14.188      80.3%
-Full    typical    16.553                0.934         17.487      100.0%
+Idle    slow       1.647                 0.031         1.678       12.1%
+Half    slow       10.944                0.689         11.633      80.2%
+Full    slow       13.652                0.719         14.371      100.0%
+Idle    typical    2.022                 0.005         2.027       12.3%
+Half    typical    13.181                0.901         14.082      80.2%
+Full    typical    16.435                0.934         17.369      100.0%
 ======  =========  ====================  ============  ==========  ===========
 
 The limits apply to standard cells at the slow corner: idle at most 15% and
 half load at most 82% of full load. The six macros take 5.0% of the block's
-power at full load at the slow corner and 5.3% at the typical corner. The
-filler cells of release 1.3, with the ties and diodes, add 0.019 mW of
-leakage at the slow corner (0.08 mW at the typical corner by the kit's
-figures for ``sg13g2_decap_4``). Release 1.2 (run 034) took 13.73 mW at
-full load at the slow corner, with idle at 12.0% and half load at 80.2%.
+power at full load at the slow corner and 5.4% at the typical corner. The
+filler cells, with the ties and diodes, add 0.019 mW of leakage at the slow
+corner (0.08 mW at the typical corner by the kit's figures for
+``sg13g2_decap_4``). Release 1.3 (run 036) took 13.75 mW at full load at
+the slow corner, with idle at 12.1% and half load at 80.2%, and release 1.2
+(run 034) 13.73 mW, 12.0% and 80.2%.
 Release 1.1 took 14.36 mW of standard-cell power at full load at the slow
 corner (17.24 mW typical), with idle at 12.1% and half load at 80.4%, and
 release 1.0 18.87 mW (23.13 mW typical), 9.3% and 81.5%.
 
-Static IR drop at full load is at most 0.039% (0.43 mV) of the
+Static IR drop at full load is at most 0.041% (0.45 mV) of the
 1.08 V slow-corner supply per rail, with the block's grid fed at every TopMetal1 pin shape. It
 excludes the chip's own grid above the block, and the chip's budget of 3% per
 rail must cover both.
@@ -344,21 +343,21 @@ alone goes to the clock of the flops that it feeds. The figures hold at full
 load only, since idle and half load draw less, and the shift figures apply
 only while ``scan_en`` is high.
 
-The figures of the committed models of run 036 are given below, energy per
+The figures of the committed models of run 043 are given below, energy per
 cycle with the power it gives at the mode's period.
 
 ==========  ========  ======================  ======================  ==========
 Mode        Corner    ``clk``                 ``pclk``                Leakage
 ==========  ========  ======================  ======================  ==========
-func        slow      136.54 pJ (14.06 mW)    11.634 pJ (0.29 mW)     115.3 uW
-func        typical   165.37 pJ (17.03 mW)    14.526 pJ (0.36 mW)     94.0 uW
-func        fast      207.54 pJ (21.37 mW)    17.730 pJ (0.44 mW)     320.0 uW
-shift       slow      1,135.7 pJ (28.39 mW)   30.861 pJ (0.77 mW)     115.2 uW
-shift       typical   1,409.1 pJ (35.23 mW)   37.527 pJ (0.94 mW)     94.0 uW
-shift       fast      1,762.9 pJ (44.07 mW)   44.614 pJ (1.12 mW)     320.1 uW
+func        slow      135.70 pJ (13.98 mW)    11.230 pJ (0.28 mW)     115.2 uW
+func        typical   164.35 pJ (16.93 mW)    13.984 pJ (0.35 mW)     94.0 uW
+func        fast      206.33 pJ (21.25 mW)    16.999 pJ (0.42 mW)     320.2 uW
+shift       slow      1,137.6 pJ (28.44 mW)   29.609 pJ (0.74 mW)     115.1 uW
+shift       typical   1,411.0 pJ (35.28 mW)   35.995 pJ (0.90 mW)     94.1 uW
+shift       fast      1,764.7 pJ (44.12 mW)   42.748 pJ (1.07 mW)     320.2 uW
 ==========  ========  ======================  ======================  ==========
 
-The 189,917 ``sg13g2_decap_4`` filler cells take 19 uW of the leakage at
+The 190,071 ``sg13g2_decap_4`` filler cells take 19 uW of the leakage at
 the slow corner, 75 uW at the typical corner and 279 uW at the fast corner,
 by the kit's figures for the cell.
 

@@ -547,7 +547,7 @@ last. The clock tree stage therefore copies every such leaf gate: each copy
 is the same cell on the same clock, enable and test enable, and takes the
 registers of one part of the gate's area, halved along the longer side until
 no copy has more than 64, and a copied gate gets at least one part for every
-600 um of its registers' box (52 copies). Every register keeps the gated
+600 um of its registers' box (28 copies in run 043). Every register keeps the gated
 clock of its own enable. Delay buffers then balance the groups up to 0.05 ns
 below the latest group's latest register, never past it. The stage times
 the clock wires with the fitted clock estimate of section 11.3, so no
@@ -1260,13 +1260,13 @@ TopMetal2  none                \-            \-
 =========  ==================  ============  =============
 
 The nets of every setup path with less than 1.0 ns of slack before fill
-(300 nets on 26 paths) keep fill 2.0 um away on their own layer, and keep
+(192 nets on 8 paths in run 043) keep fill 2.0 um away on their own layer, and keep
 it off the layers next to theirs over the wire and 0.5 um beside it
 (section 11.4).
 
 The densities of the final layout are given below, over the whole block and
 over the lowest and highest of the 24 windows of 800 x 800 um that the
-kit's rules step at 400 um (``scripts/density.py``, run 036). The kit's
+kit's rules step at 400 um (``scripts/density.py``, run 043). The kit's
 limits over the whole layout are given in the table. In every window Activ
 must lie between 25 and 65% and each of Metal1 to Metal5 between 25 and
 75%.
@@ -1274,20 +1274,20 @@ must lie between 25 and 65% and each of Metal1 to Metal5 between 25 and
 =========  =====  =============  ==============  ============  =========
 Layer      Whole  Lowest window  Highest window  Limit         Fill, mm2
 =========  =====  =============  ==============  ============  =========
-Activ      36.2%  35.7%          41.6%           35 to 55%     \-
-GatPoly    23.1%  20.3%          29.7%           15% at least  \-
-Metal1     40.8%  39.4%          44.6%           35 to 60%     0.070
-Metal2     36.2%  28.4%          43.2%           35 to 60%     0.723
-Metal3     36.7%  27.5%          41.2%           35 to 60%     0.548
-Metal4     40.1%  25.3%          50.1%           35 to 60%     0.692
-Metal5     44.8%  31.8%          49.8%           35 to 60%     1.218
-TopMetal1  34.7%  33.5%          36.0%           25 to 70%     1.230
+Activ      36.1%  35.6%          41.7%           35 to 55%     \-
+GatPoly    23.2%  20.4%          29.4%           15% at least  \-
+Metal1     40.8%  39.4%          44.3%           35 to 60%     0.070
+Metal2     36.2%  28.3%          42.3%           35 to 60%     0.725
+Metal3     36.7%  27.7%          39.9%           35 to 60%     0.545
+Metal4     40.4%  25.6%          49.4%           35 to 60%     0.713
+Metal5     44.3%  31.2%          49.3%           35 to 60%     1.188
+TopMetal1  34.8%  33.3%          35.8%           25 to 70%     1.237
 TopMetal2  0%     0%             0%              25 to 70%     none
 =========  =====  =============  ==============  ============  =========
 
-The lowest windows of Metal2 to Metal4 lie over the band at x = 400 to
+The lowest windows of Metal2 to Metal4 lie over the band at x = 800 to
 1,600 um, y = 400 to 1,200 um, where the routing leaves the least room (run
-036).
+043).
 
 TopMetal2 belongs to the chip, which routes its supply straps over the
 block, so the block draws nothing on it. The kit's rule of at least 25%
@@ -1295,7 +1295,7 @@ TopMetal2 over the whole layout (TM2.c) is therefore the chip's rule, met
 only by the chip's straps and fill over the block. The block's run of record
 judges the kit's main rules, as sign-off applies them to a block; the kit's
 whole deck, the main, extra and density rules (``make drc-deck``), runs on
-the same GDS for a release, finds TM2.c alone (run 041), and lists it as the
+the same GDS for a release, finds TM2.c alone (run 046), and lists it as the
 block's one open item, with ``scripts/topmetal2.py`` holding the block free
 of TopMetal2 in its place.
 
@@ -1410,24 +1410,24 @@ wire, the upper bound of floating fill, and times both at the slow and fast
 corners. With the fill of section 10.6 but no keep-out, grounded fill cost
 up to 0.47 ns on the lane's pre-add paths, whose weak drivers see long nets,
 and left 0.141 ns of setup (run 036e). The keep-out around the nets of the
-paths under 1.0 ns takes 2.4% of the fill shapes and bounds the cost as
-below.
+paths under 1.0 ns (16,976 fill shapes cleared in run 043) bounds the cost
+as below, on the layout of run 043.
 
 ====================================  ============  ==================  ========
 Figure                                Without fill  With grounded fill  Target
 ====================================  ============  ==================  ========
-Setup, func, slow corner              +0.453 ns     +0.379 ns           0.170 ns
-Hold, func, fast corner               +0.101 ns     +0.097 ns           0.082 ns
-Hold, shift, fast corner              +0.101 ns     +0.097 ns           0.082 ns
-``clk`` insertion delay, slow corner  2.507 ns      2.516 ns            2.650 ns
-``clk`` skew, slow corner             0.262 ns      0.249 ns            0.454 ns
+Setup, func, slow corner              +0.711 ns     +0.607 ns           0.170 ns
+Hold, func, fast corner               +0.100 ns     +0.101 ns           0.082 ns
+Hold, shift, fast corner              +0.100 ns     +0.101 ns           0.082 ns
+``clk`` insertion delay, slow corner  2.433 ns      2.460 ns            2.650 ns
+``clk`` skew, slow corner             0.265 ns      0.254 ns            0.454 ns
 ====================================  ============  ==================  ========
 
-The largest cost among the 20 worst setup endpoints, 0.209 ns, is on the
-register file's read data (``core_rdata``). The keep-out guards only the
-worst path to each endpoint, and the cause of that cost was not traced
-further. The targets are release 1.3's own and are held by the check
-(run 036).
+The largest cost among the 20 worst setup endpoints, 0.347 ns, is on the
+lane's products (0.209 ns on the register file's read data in release
+1.3). The keep-out guards only the worst path to each endpoint, and the
+cause of that cost was not traced further. The targets are release 1.3's
+own and are held by the check.
 
 12 Size
 =======
@@ -1454,24 +1454,25 @@ placed cell count, ties included, is nearest 31,000. By this rule
 the run records.
 
 The final layout at ``LANES`` = 1 holds the placed cells below, counted by
-``scripts/cell_count.tcl`` on the final database of run 034 (release 1.2).
-Fill cells and the six macros are not counted. Release 1.1's counts (run
-023) and release 1.0's (run 016) are given beside them.
+``scripts/cell_count.tcl`` on the final database of run 043 (release 1.4).
+Fill cells and the six macros are not counted. The counts of release 1.2
+(run 034, which release 1.3 keeps), release 1.1 (run 023) and release 1.0
+(run 016) are given beside them.
 
-================================================  ======  ============  ======  ======
-Part                                              Cells   Area, um2     1.1     1.0
-================================================  ======  ============  ======  ======
-Logic from synthesis, 7,136 flops included        36,158  753,626       36,158  28,424
-Repair buffers (wires, fanout, ports)             9,851   114,402       17,506  14,429
-Hold buffers (delay cells)                        615     10,043        716     745
-Clock tree buffers                                3,928   67,615        3,929   3,406
-Clock gates                                       232     7,156         233     131
-Tie cells                                         899     6,525         899     871
-Antenna diodes                                    431     2,346         110     75
-Total                                             52,114  961,712       59,551  48,081
-================================================  ======  ============  ======  ======
+================================================  ======  ============  ======  ======  ======
+Part                                              Cells   Area, um2     1.2     1.1     1.0
+================================================  ======  ============  ======  ======  ======
+Logic from synthesis, 7,136 flops included        36,067  752,468       36,158  36,158  28,424
+Repair buffers (wires, fanout, ports)             9,917   115,303       9,851   17,506  14,429
+Hold buffers (delay cells)                        591     9,651         615     716     745
+Clock tree buffers                                3,787   66,509        3,928   3,929   3,406
+Clock gates                                       231     7,125         232     233     131
+Tie cells                                         899     6,525         899     899     871
+Antenna diodes                                    364     1,981         431     110     75
+Total                                             51,856  959,562       52,114  59,551  48,081
+================================================  ======  ============  ======  ======  ======
 
-The logic alone is 36,158 cells against the estimate of 31,000. Release 1.1
+The logic alone is 36,067 cells against the estimate of 31,000. Release 1.1
 added about 7,700 logic cells, most of them the line buffer's two read
 ports (128-to-1 multiplexers of 16 bits). Most of the excess over the
 estimate is buffers: the die is 2.6 mm wide, the north pins' wires and the
@@ -1480,8 +1481,8 @@ fanout limit of 8 binds every net. In release 1.2 the repair buffers fell
 from 17,506 to 9,851, since each repair stage no longer splits wires at
 300 um and the line buffer is placed compact (runs 025 and 027). The
 longer wires left more antenna violations at global route, which took 431
-diodes. The estimate allowed 3,500 cells for clock gates, buffers and
-repair, where the layout holds 15,956. The outline of release 1.0 is kept,
+diodes in release 1.2 and 364 in release 1.4. The estimate allowed 3,500
+cells for clock gates, buffers and repair, where the layout holds 15,789. The outline of release 1.0 is kept,
 and the final utilization, cells and macros over the core, is 61.1%
 (63.8% in release 1.1, 60.8% in release 1.0).
 
@@ -1566,7 +1567,9 @@ chains below the leaf tap (run 032). With the taps of section 6.5, release
 1.2's layout of record (run 034) gives 13.73 mW at full load, idle at 12.0%
 (1.65 mW) and half rate at 80.2%; that network draws 1.08 mW in idle
 against 1.35 mW in run 030. With idle at 12.0%, equal cost per pixel would
-give 78.7%.
+give 78.7%. Release 1.3's fill added leakage alone (13.75 mW, run 036), and
+release 1.4's layout (run 043) gives 13.65 mW at full load, idle at 12.1%
+and half rate at 80.2%.
 
 13.2 IR drop
 ------------

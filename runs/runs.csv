@@ -55,3 +55,8 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 039_release13_record,1d8f921 (build emptied),GDS and views; SIGNOFF PASS (--record) on the main rules,0.453,0.000,0.101,0,0,2545389
 040_release13_bars,1d8f921 on run 039's build,release bars: SIGNOFF PASS,0.453,0.000,0.101,0,0,2545389
 041_drc_deck,1d8f921 on run 039's GDS,whole deck (make drc-deck): drc open on TM2.c only,not timed,not timed,not timed,0,TM2.c only (open),2545389
+042_release14_flow,65cc695 (build emptied),views: the power check's netlist simulation failed (the ECO stage's slew mending left a net with two drivers),0.711 (routed),0.000,0.079 (routed),0,not judged,2543239
+043_release14,273c2d3 on run 042's build from the ECO stage,GDS and views; SIGNOFF FAIL (--record) on faults: the four-state check at an 8-cycle power-up core reset,0.710,0.000,0.100,0,0,2543239
+044_release14_record,f9fe524 on run 043's build,SIGNOFF PASS (--record) and every own script passed,0.710,0.000,0.100,0,0,2543239
+045_release14_bars,f9fe524 on run 043's build,release bars: SIGNOFF PASS (faults 14 of 14; record 20 of 20),0.710,0.000,0.100,0,0,2543239
+046_drc_deck,273c2d3's GDS (run 043),whole deck (make drc-deck): drc open on TM2.c only,not timed,not timed,not timed,0,TM2.c only (open),2543239
