@@ -51,12 +51,11 @@ Port            Width  Dir  Clock   Edge   Budget               Function
 ``scan_out``    8      out  both    north  18 ns out, 20 fF     chain outputs, chain 7 on ``pclk``
 ==============  =====  ===  ======  =====  ===================  ==========================================
 
-The minimum reset lengths are 8 ``clk`` cycles for
-``rst_n`` and 6 ``pclk`` cycles for ``presetn``. At power-up both resets are
-applied, ``presetn`` falling no later than ``rst_n``, and ``rst_n`` stays low
-for at least 24 ``clk`` cycles. Each reset pin is sampled on
-its own clock, and takes effect at the second edge after the first edge that
-samples it low (section 6).
+The minimum reset lengths are 8 ``clk`` cycles for ``rst_n`` and 6 ``pclk``
+cycles for ``presetn``. At power-up both resets are applied, ``presetn``
+falling no later than ``rst_n``, and ``rst_n`` stays low for at least 24
+``clk`` cycles. Each reset pin is sampled on its own clock, and takes effect
+at the second edge after the first edge that samples it low (section 6).
 
 2 Pixel input
 =============
