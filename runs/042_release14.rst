@@ -1,5 +1,5 @@
 =====================================================
-Runs 042 to 046: release 1.4
+Runs 042 to 047: release 1.4
 =====================================================
 
 Release 1.4 mends two faults of release 1.3's RTL and is a new run from
@@ -185,6 +185,19 @@ release 1.3:
            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1300.08, 818.37) in msr [open: tool: ...]
    SIGNOFF PARTIAL msr-extra (not signed off): 0 passed; open: drc; not run: lock, design, ... record
 
+Run 047: a second emptied build
+===============================
+
+``make views THREADS=8 BUILD=/var/cache/msr/build31v``, a new build folder,
+in the project's own checkout at f9fe524 (no stage input changed since
+273c2d3 and 65cc695), rebuilt every stage in 66 minutes of stage time.
+Every database from synthesis to the final one, the final DEF and netlist
+came out byte for byte those of runs 042 and 043 (sha256), the GDS differs
+only in the dates of its headers (KLayout's layout comparison found both
+equal, 203 cells each), and the seven views equal the committed ones of
+b09d14f. Building run 043's layout in two parts therefore left nothing that
+an emptied build does not repeat.
+
 Against release 1.3
 ===================
 
@@ -214,8 +227,7 @@ only opens the step root in cycles without a step, since the updater's
 root has its own enable. It costs power and changes no output. The other
 survivor, A_REN high on offset map writes, is release 1.3's.
 
-Not checked here: the layout was not rebuilt from a second emptied build
-at the final commit, so its repeatability rests on the stage hashes (every
-stage up to the route was built once at the same inputs). The bench does not
-apply an APB reset during BIST, and checks the stop bounds of the interface
-description loosely (within 200 cycles).
+Not checked here: the bench does not apply an APB reset during BIST, and
+checks the stop bounds of the interface description loosely (within 200
+cycles). Sign-off was not run on run 047's build, whose files equal the
+judged ones.

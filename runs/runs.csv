@@ -60,3 +60,4 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 044_release14_record,f9fe524 on run 043's build,SIGNOFF PASS (--record) and every own script passed,0.710,0.000,0.100,0,0,2543239
 045_release14_bars,f9fe524 on run 043's build,release bars: SIGNOFF PASS (faults 14 of 14; record 20 of 20),0.710,0.000,0.100,0,0,2543239
 046_drc_deck,273c2d3's GDS (run 043),whole deck (make drc-deck): drc open on TM2.c only,not timed,not timed,not timed,0,TM2.c only (open),2543239
+047_release14_rebuild,f9fe524 (second build folder emptied),GDS and views; every database and view byte for byte runs 042 and 043 (GDS header dates aside),0.710 (not judged again),0.000,0.100 (not judged again),0,not judged again,2543239

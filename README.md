@@ -67,7 +67,10 @@ passed (run 044). Run 045 held the same build to the release bars
 (`--release`) and ends in **SIGNOFF PASS msr**: 32 checks passed, `faults`
 14 of 14 and `record` 20 of 20. Run 046, the whole deck (`make drc-deck`)
 on the same GDS, found one marker, TM2.c, the chip's rule, as in release
-1.3; `drc` is OPEN on it alone. The commits after f9fe524 add the run
+1.3; `drc` is OPEN on it alone. Run 047 rebuilt every stage in a second
+emptied build folder (66 minutes), and every database, the final DEF and
+netlist and the seven views came out byte for byte the judged ones, the
+GDS differing only in its header dates. The commits after f9fe524 add the run
 records and documents, which no stage and no check reads but `record`'s
 `runs/signoff.csv`, which run 044 left as f9fe524 holds it. Every figure
 below comes from runs 043 to 046 on this layout.
