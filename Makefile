@@ -168,7 +168,8 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS  ?= scripts/scan_shift.py scripts/four_state.py scripts/clock_tree.tcl \
                scripts/gating_share.py scripts/power.py \
                scripts/topmetal2.py scripts/utilization.tcl scripts/fill_cost.tcl \
-               scripts/abstract_trial.tcl scripts/reset_paths.tcl
+               scripts/abstract_trial.tcl scripts/reset_paths.tcl \
+               scripts/antenna_joined.py
 
 signoff: views
 	signoff run signoff/msr.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
@@ -204,6 +205,30 @@ own-checks:
 	exit $$status
 
 # ============================================================================
+# Antenna count by joined layer, on small layouts
+# ============================================================================
+# scripts/antenna_joined.py on the three layouts of tests/antenna/cases.py,
+# side by side, each in a build folder of its own: the macro input's wire
+# alone and the diode joined only through Metal3 must fail, the diode joined
+# on Metal2 must pass.
+ANTENNA_CASES = $(BUILD)/own/antenna_cases
+
+antenna-cases:
+	python3 tests/antenna/cases.py $(ANTENNA_CASES)
+	@for case in wire joined above; do \
+	  BUILD=$(ANTENNA_CASES)/$$case python3 scripts/antenna_joined.py $(ANTENNA_CASES)/$$case.gds \
+	    > $(ANTENNA_CASES)/$$case.out 2>&1 & \
+	done; wait; \
+	status=0; \
+	for expected in wire:FAIL joined:PASS above:FAIL; do \
+	  case=$${expected%:*}; want=$${expected#*:}; \
+	  line=$$(tail -n 1 $(ANTENNA_CASES)/$$case.out); \
+	  echo "antenna case $$case: $$line"; \
+	  case "$$line" in "$$want  antenna_joined:"*) ;; \
+	    *) echo "antenna case $$case: expected $$want"; status=1 ;; esac; \
+	done; exit $$status
+
+# ============================================================================
 # Abstract trial
 # ============================================================================
 # The committed LEF and Liberty models in a top of their own, routed, fed
@@ -211,7 +236,7 @@ own-checks:
 # another view folder.
 ABSTRACT_VIEWS ?= views
 
-.PHONY: abstract-trial
+.PHONY: abstract-trial antenna-cases
 abstract-trial:
 	ABSTRACT_VIEWS=$(ABSTRACT_VIEWS) $(OPENROAD) scripts/abstract_trial.tcl
 
@@ -242,5 +267,6 @@ ci:
 	tests/make/stage_settings.sh
 	python3 -m unittest discover -s model
 	signoff run signoff/msr.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(MAKE) --no-print-directory antenna-cases
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/msr.toml --early $(DESIGN)/4_global.odb --out $(CI_OUT)/early

@@ -169,6 +169,13 @@ says    = "FAIL  topmetal2: 1 shapes on TopMetal2"
 needs   = ["$build/msr/6_final.gds"]
 release = true
 
+# The antenna count by joined layer on the small layout whose diode is
+# joined on Metal2, with the diode moved to a Metal3 bridge
+[[fault]]
+patch   = "tests/faults/own_antenna_joined.patch"
+command = "python3 tests/antenna/cases.py build/own/antenna_cases && python3 scripts/antenna_joined.py build/own/antenna_cases/joined.gds"
+says    = "FAIL  antenna_joined: 12 markers on 2 gate shapes"
+
 [[fault]]
 name    = "own_utilization"
 build   = "openroad -no_init -no_splash -exit tests/faults/own_utilization.tcl"
