@@ -92,15 +92,15 @@ cts: scan
 	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(DESIGN)/5_cts.log)
 
 grt: cts
-	$(call run_stage,$(DESIGN)/6_grt.odb,$(DESIGN)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/clock_groups.tcl flow/grt.tcl,\
+	$(call run_stage,$(DESIGN)/6_grt.odb,$(DESIGN)/5_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/clock_groups.tcl flow/diodes.tcl flow/grt.tcl,\
 	  $(OPENROAD) flow/grt.tcl 2>&1 | tee $(DESIGN)/6_grt.log)
 
 route: grt
-	$(call run_stage,$(DESIGN)/6_route.odb,$(DESIGN)/6_grt.odb $(FLOW_COMMON) flow/route.tcl,\
+	$(call run_stage,$(DESIGN)/6_route.odb,$(DESIGN)/6_grt.odb $(FLOW_COMMON) flow/diodes.tcl flow/route.tcl,\
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(DESIGN)/6_route.log)
 
 eco: route
-	$(call run_stage,$(DESIGN)/6_eco.odb,$(DESIGN)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/clock_groups.tcl flow/eco.tcl,\
+	$(call run_stage,$(DESIGN)/6_eco.odb,$(DESIGN)/6_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/clock_groups.tcl flow/diodes.tcl flow/eco.tcl,\
 	  ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(DESIGN)/6_eco.log && \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(DESIGN)/6_eco.log)
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 set both_corners 1
 source flow/load.tcl
+source flow/diodes.tcl
 source flow/clock_groups.tcl
 
 read_db $design/6_route.odb
@@ -227,7 +228,10 @@ if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_hold $hold_margin
+# Loads that the mending or the repair moved to new nets
+set diodes [macro_diodes]
 detailed_placement
+report_macro_diodes $diodes "routed repair"
 
 # Every net on a cell that is new, moved or of another master loses its
 # wires, so that the router takes it again from the new guides.

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 set both_corners 1
 source flow/load.tcl
+source flow/diodes.tcl
 source flow/clock_groups.tcl
 
 read_db $design/5_cts.odb
@@ -25,6 +26,13 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# ============================================================================
+# Diodes at the macros
+# ============================================================================
+set diodes [macro_diodes]
+detailed_placement
+report_macro_diodes $diodes "clock tree database"
 
 # ============================================================================
 # Global route
@@ -58,7 +66,10 @@ if {$setup_slack < $setup_margin || $hold_slack < 0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_hold 0.1
+    # Loads that the repair moved to new nets
+    set diodes [macro_diodes]
     detailed_placement
+    report_macro_diodes $diodes "timing repair"
     global_route -end_incremental -congestion_report_file $design/6_grt_congestion_repair.rpt
     estimate_parasitics -global_routing
 }

@@ -2,6 +2,7 @@
 # route.tcl : detailed routing and antenna repair
 # ----------------------------------------------------------------------------
 source flow/load.tcl
+source flow/diodes.tcl
 
 read_db $design/6_grt.odb
 
@@ -99,7 +100,13 @@ if {[llength $macro_pins]} {
             }
         }
     }
+    # The macro pins' new nets
+    set diodes [macro_diodes]
+    foreach entry $diodes {
+        lappend nets [[[lindex $entry 0] findITerm A] getNet]
+    }
     detailed_placement
+    report_macro_diodes $diodes "macro pin buffers"
     foreach net [lsort -unique $nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
