@@ -8,10 +8,11 @@ Embroidery-MSR integration notes
 ``msr`` is a hard block of one flat level on IHP SG13G2. It takes raw pixels
 at its west edge, sends the sharpened 128x128 frame at its east edge, and is
 configured, tested and clocked through a pin channel on its north edge. The
-figures in these notes come from runs 043 and 044 (release 1.4, the layout
-of commit 273c2d3) unless a table says otherwise. Release 1.4 is a new
-layout of the RTL with the two-flop reset synchronizers, in release 1.3's
-outline and pins. The ports and their protocols are given in the interface
+figures in these notes come from runs 049 and 050 (release 1.5, the layout
+of commit 2f99661) unless a table says otherwise. Release 1.5 is release
+1.4's RTL, outline and pins, with a protection diode at every SRAM input and
+at every cell input on the macros' read data (the specification, section
+10.7); the ports, constraints and LEF abstract are unchanged. The ports and their protocols are given in the interface
 description, and the design in the specification.
 
 2 Abstract
@@ -99,18 +100,18 @@ formatter should be clocked at about that mean arrival at the same corner.
 Corner                  Insertion  Skew      Macro ``A_CLK``   Port registers,
                                                                ``clk`` / ``pclk``
 ======================  =========  ========  ================  ===================
-Slow, 1.08 V, 125 C     2.433 ns   0.265 ns  2.186 to 2.279    2.187 / 1.622 ns
-Typical, 1.20 V, 25 C   1.541 ns   0.179 ns  1.382 to 1.435    1.376 / 1.011 ns
-Fast, 1.32 V, -40 C     1.039 ns   0.136 ns  0.938 to 0.977    0.916 / 0.662 ns
+Slow, 1.08 V, 125 C     2.449 ns   0.259 ns  2.206 to 2.359    2.200 / 1.569 ns
+Typical, 1.20 V, 25 C   1.538 ns   0.175 ns  1.398 to 1.497    1.386 / 0.974 ns
+Fast, 1.32 V, -40 C     1.042 ns   0.141 ns  0.949 to 1.018    0.923 / 0.642 ns
 ======================  =========  ========  ================  ===================
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew at the slow corner. The
 macros' clock pins are scheduled about 0.05 ns ahead of the registers that
-capture their data. Release 1.3 had 2.507 ns of insertion and 0.262 ns of
-skew at the slow corner, with the port registers at 2.270 / 1.638 ns, so a
-chip that balanced its port registers to release 1.3 must clock its ``clk``
-port registers about 0.08 ns earlier at the slow corner and its ``pclk``
-port registers about 0.02 ns earlier.
+capture their data. Release 1.4 had 2.433 ns of insertion and 0.265 ns of
+skew at the slow corner, with the port registers at 2.187 / 1.622 ns, so a
+chip that balanced its port registers to release 1.4 must clock its ``clk``
+port registers about 0.01 ns later at the slow corner and its ``pclk``
+port registers about 0.05 ns earlier.
 
 4 Port budgets
 ==============
@@ -215,12 +216,12 @@ no pixels over 20,000 cycles.
 ======  =========  ====================  ============  ==========  ===========
 Load    Corner     Standard cells, mW    Macros, mW    Total, mW   Cells/full
 ======  =========  ====================  ============  ==========  ===========
-Idle    slow       1.647                 0.031         1.678       12.1%
-Half    slow       10.944                0.689         11.633      80.2%
-Full    slow       13.652                0.719         14.371      100.0%
-Idle    typical    2.022                 0.005         2.027       12.3%
-Half    typical    13.181                0.901         14.082      80.2%
-Full    typical    16.435                0.934         17.369      100.0%
+Idle    slow       1.654                 0.031         1.685       12.1%
+Half    slow       10.967                0.689         11.656      80.2%
+Full    slow       13.674                0.719         14.394      100.0%
+Idle    typical    2.030                 0.005         2.035       12.3%
+Half    typical    13.207                0.901         14.108      80.2%
+Full    typical    16.461                0.934         17.395      100.0%
 ======  =========  ====================  ============  ==========  ===========
 
 The limits apply to standard cells at the slow corner: idle at most 15% and
@@ -228,14 +229,15 @@ half load at most 82% of full load. The six macros take 5.0% of the block's
 power at full load at the slow corner and 5.4% at the typical corner. The
 filler cells, with the ties and diodes, add 0.019 mW of leakage at the slow
 corner (0.08 mW at the typical corner by the kit's figures for
-``sg13g2_decap_4``). Release 1.3 (run 036) took 13.75 mW at full load at
-the slow corner, with idle at 12.1% and half load at 80.2%, and release 1.2
-(run 034) 13.73 mW, 12.0% and 80.2%.
+``sg13g2_decap_4``). Release 1.4 (run 043) took 13.65 mW at full load at
+the slow corner, with idle at 12.1% and half load at 80.2%, release 1.3
+(run 036) 13.75 mW, 12.1% and 80.2%, and release 1.2 (run 034) 13.73 mW,
+12.0% and 80.2%.
 Release 1.1 took 14.36 mW of standard-cell power at full load at the slow
 corner (17.24 mW typical), with idle at 12.1% and half load at 80.4%, and
 release 1.0 18.87 mW (23.13 mW typical), 9.3% and 81.5%.
 
-Static IR drop at full load is at most 0.041% (0.45 mV) of the
+Static IR drop at full load is at most 0.044% (0.47 mV) of the
 1.08 V slow-corner supply per rail, with the block's grid fed at every TopMetal1 pin shape. It
 excludes the chip's own grid above the block, and the chip's budget of 3% per
 rail must cover both.
@@ -343,22 +345,22 @@ alone goes to the clock of the flops that it feeds. The figures hold at full
 load only, since idle and half load draw less, and the shift figures apply
 only while ``scan_en`` is high.
 
-The figures of the committed models of run 043 are given below, energy per
+The figures of the committed models of run 049 are given below, energy per
 cycle with the power it gives at the mode's period.
 
 ==========  ========  ======================  ======================  ==========
 Mode        Corner    ``clk``                 ``pclk``                Leakage
 ==========  ========  ======================  ======================  ==========
-func        slow      135.70 pJ (13.98 mW)    11.230 pJ (0.28 mW)     115.2 uW
-func        typical   164.35 pJ (16.93 mW)    13.984 pJ (0.35 mW)     94.0 uW
-func        fast      206.33 pJ (21.25 mW)    16.999 pJ (0.42 mW)     320.2 uW
-shift       slow      1,137.6 pJ (28.44 mW)   29.609 pJ (0.74 mW)     115.1 uW
-shift       typical   1,411.0 pJ (35.28 mW)   35.995 pJ (0.90 mW)     94.1 uW
-shift       fast      1,764.7 pJ (44.12 mW)   42.748 pJ (1.07 mW)     320.2 uW
+func        slow      135.93 pJ (14.00 mW)    11.172 pJ (0.28 mW)     115.0 uW
+func        typical   164.62 pJ (16.95 mW)    13.920 pJ (0.35 mW)     93.4 uW
+func        fast      206.64 pJ (21.28 mW)    16.932 pJ (0.42 mW)     317.7 uW
+shift       slow      1,138.9 pJ (28.47 mW)   29.784 pJ (0.74 mW)     115.0 uW
+shift       typical   1,412.5 pJ (35.31 mW)   36.189 pJ (0.90 mW)     93.4 uW
+shift       fast      1,766.4 pJ (44.16 mW)   42.958 pJ (1.07 mW)     317.8 uW
 ==========  ========  ======================  ======================  ==========
 
-The 190,071 ``sg13g2_decap_4`` filler cells take 19 uW of the leakage at
-the slow corner, 75 uW at the typical corner and 279 uW at the fast corner,
+The 188,387 ``sg13g2_decap_4`` filler cells take 19 uW of the leakage at
+the slow corner, 75 uW at the typical corner and 277 uW at the fast corner,
 by the kit's figures for the cell.
 
 9.3 Abstract trial

@@ -1260,13 +1260,13 @@ TopMetal2  none                \-            \-
 =========  ==================  ============  =============
 
 The nets of every setup path with less than 1.0 ns of slack before fill
-(192 nets on 8 paths in run 043) keep fill 2.0 um away on their own layer, and keep
+(218 nets on 11 paths in run 049) keep fill 2.0 um away on their own layer, and keep
 it off the layers next to theirs over the wire and 0.5 um beside it
 (section 11.4).
 
 The densities of the final layout are given below, over the whole block and
 over the lowest and highest of the 24 windows of 800 x 800 um that the
-kit's rules step at 400 um (``scripts/density.py``, run 043). The kit's
+kit's rules step at 400 um (``scripts/density.py``, run 049). The kit's
 limits over the whole layout are given in the table. In every window Activ
 must lie between 25 and 65% and each of Metal1 to Metal5 between 25 and
 75%.
@@ -1274,20 +1274,20 @@ must lie between 25 and 65% and each of Metal1 to Metal5 between 25 and
 =========  =====  =============  ==============  ============  =========
 Layer      Whole  Lowest window  Highest window  Limit         Fill, mm2
 =========  =====  =============  ==============  ============  =========
-Activ      36.1%  35.6%          41.7%           35 to 55%     \-
-GatPoly    23.2%  20.4%          29.4%           15% at least  \-
+Activ      36.2%  35.6%          41.7%           35 to 55%     \-
+GatPoly    23.1%  20.3%          29.4%           15% at least  \-
 Metal1     40.8%  39.4%          44.3%           35 to 60%     0.070
-Metal2     36.2%  28.3%          42.3%           35 to 60%     0.725
-Metal3     36.7%  27.7%          39.9%           35 to 60%     0.545
-Metal4     40.4%  25.6%          49.4%           35 to 60%     0.713
-Metal5     44.3%  31.2%          49.3%           35 to 60%     1.188
-TopMetal1  34.8%  33.3%          35.8%           25 to 70%     1.237
+Metal2     36.0%  28.1%          42.0%           35 to 60%     0.710
+Metal3     36.7%  27.6%          39.4%           35 to 60%     0.547
+Metal4     40.2%  25.1%          49.3%           35 to 60%     0.707
+Metal5     44.2%  31.2%          49.3%           35 to 60%     1.181
+TopMetal1  34.7%  32.4%          35.8%           25 to 70%     1.233
 TopMetal2  0%     0%             0%              25 to 70%     none
 =========  =====  =============  ==============  ============  =========
 
 The lowest windows of Metal2 to Metal4 lie over the band at x = 800 to
 1,600 um, y = 400 to 1,200 um, where the routing leaves the least room (run
-043).
+049).
 
 TopMetal2 belongs to the chip, which routes its supply straps over the
 block, so the block draws nothing on it. The kit's rule of at least 25%
@@ -1295,9 +1295,43 @@ TopMetal2 over the whole layout (TM2.c) is therefore the chip's rule, met
 only by the chip's straps and fill over the block. The block's run of record
 judges the kit's main rules, as sign-off applies them to a block; the kit's
 whole deck, the main, extra and density rules (``make drc-deck``), runs on
-the same GDS for a release, finds TM2.c alone (run 046), and lists it as the
+the same GDS for a release, finds TM2.c alone (run 052), and lists it as the
 block's one open item, with ``scripts/topmetal2.py`` holding the block free
 of TopMetal2 in its place.
+
+10.7 Antenna protection
+-----------------------
+
+The kit's antenna rules bound the metal joined to a gate while each layer is
+etched: the cumulative metal area from Metal1 up to that layer may be at
+most 200 times the gate area where no protection diode is joined to the
+gate, and the via rules bound the cut area likewise. A diode of over
+0.16 um2 raises the limit far beyond any wire of the block, but it protects
+the gate only from the layer on which the route first joins it, since the
+layers above do not yet exist while the lower ones are etched. A driver's
+diffusion protects in the same way.
+
+Each SRAM input's gate lies inside the macro, behind the macro's own wire,
+which its LEF gives as up to 70 of the 200 (ANTENNAMAXAREACAR, A_ADDR[5]),
+and behind the Metal2 that crosses the 20 um halo, where no cell can stand.
+The block therefore gives each of the 286 inputs of every macro (1,716 in
+all) an ``sg13g2_antennanp`` of its own, placed in the first rows in front
+of its pin, and gives each of the 384 cell inputs that the macros' read
+data drive one beside it. The global-route stage places these 2,100 diodes
+before routing, and legalization moved none of them more than 30.9 um from
+its point (run 049). The stages that move loads to new nets after it (the
+timing repair on the global routes, the buffers that the routing stage puts
+at macro pins still over the ratio, and the ECO stage) add one wherever a
+target has none on its net within 40 um. ``repair_antennas`` then adds
+diodes where ``check_antennas`` still finds a violation on the routed wires.
+
+The final layout's ratios are judged by ``scripts/antenna_joined.py``: the
+kit's antenna deck on the final GDS, with the metal and gates of the
+macros, each layer's ratio counted until a diffusion joins the gate through
+it, and every gate held to the limits without diode. Run 049 has no
+marker. The layout of release 1.4, whose 364 diodes were all added by
+``repair_antennas``, fails it on 16 SRAM inputs at ratios of 201 to 249,
+one hold buffer at 200 and one flop at 202 (run 048).
 
 11 Timing budgets
 =================
@@ -1410,24 +1444,24 @@ wire, the upper bound of floating fill, and times both at the slow and fast
 corners. With the fill of section 10.6 but no keep-out, grounded fill cost
 up to 0.47 ns on the lane's pre-add paths, whose weak drivers see long nets,
 and left 0.141 ns of setup (run 036e). The keep-out around the nets of the
-paths under 1.0 ns (16,976 fill shapes cleared in run 043) bounds the cost
-as below, on the layout of run 043.
+paths under 1.0 ns (18,315 fill shapes cleared in run 049) bounds the cost
+as below, on the layout of run 049.
 
 ====================================  ============  ==================  ========
 Figure                                Without fill  With grounded fill  Target
 ====================================  ============  ==================  ========
-Setup, func, slow corner              +0.711 ns     +0.607 ns           0.170 ns
-Hold, func, fast corner               +0.100 ns     +0.101 ns           0.082 ns
-Hold, shift, fast corner              +0.100 ns     +0.101 ns           0.082 ns
-``clk`` insertion delay, slow corner  2.433 ns      2.460 ns            2.650 ns
-``clk`` skew, slow corner             0.265 ns      0.254 ns            0.454 ns
+Setup, func, slow corner              +0.381 ns     +0.355 ns           0.170 ns
+Hold, func, fast corner               +0.101 ns     +0.099 ns           0.082 ns
+Hold, shift, fast corner              +0.101 ns     +0.099 ns           0.082 ns
+``clk`` insertion delay, slow corner  2.449 ns      2.477 ns            2.650 ns
+``clk`` skew, slow corner             0.259 ns      0.269 ns            0.454 ns
 ====================================  ============  ==================  ========
 
-The largest cost among the 20 worst setup endpoints, 0.347 ns, is on the
-lane's products (0.209 ns on the register file's read data in release
-1.3). The keep-out guards only the worst path to each endpoint, and the
-cause of that cost was not traced further. The targets are release 1.3's
-own and are held by the check.
+The largest cost among the 20 worst setup endpoints, 0.161 ns, is on the
+lane's products (0.347 ns in release 1.4, 0.209 ns on the register file's
+read data in release 1.3). The keep-out guards only the worst path to each
+endpoint, and the cause of that cost was not traced further. The targets
+are release 1.3's own and are held by the check.
 
 12 Size
 =======
@@ -1454,23 +1488,23 @@ placed cell count, ties included, is nearest 31,000. By this rule
 the run records.
 
 The final layout at ``LANES`` = 1 holds the placed cells below, counted by
-``scripts/cell_count.tcl`` on the final database of run 043 (release 1.4).
-Fill cells and the six macros are not counted. The counts of release 1.2
-(run 034, which release 1.3 keeps), release 1.1 (run 023) and release 1.0
-(run 016) are given beside them.
+``scripts/cell_count.tcl`` on the final database of run 049 (release 1.5).
+Fill cells and the six macros are not counted. The counts of release 1.4
+(run 043), release 1.2 (run 034, which release 1.3 keeps), release 1.1 (run
+023) and release 1.0 (run 016) are given beside them.
 
-================================================  ======  ============  ======  ======  ======
-Part                                              Cells   Area, um2     1.2     1.1     1.0
-================================================  ======  ============  ======  ======  ======
-Logic from synthesis, 7,136 flops included        36,067  752,468       36,158  36,158  28,424
-Repair buffers (wires, fanout, ports)             9,917   115,303       9,851   17,506  14,429
-Hold buffers (delay cells)                        591     9,651         615     716     745
-Clock tree buffers                                3,787   66,509        3,928   3,929   3,406
-Clock gates                                       231     7,125         232     233     131
-Tie cells                                         899     6,525         899     899     871
-Antenna diodes                                    364     1,981         431     110     75
-Total                                             51,856  959,562       52,114  59,551  48,081
-================================================  ======  ============  ======  ======  ======
+================================================  ======  ============  ======  ======  ======  ======
+Part                                              Cells   Area, um2     1.4     1.2     1.1     1.0
+================================================  ======  ============  ======  ======  ======  ======
+Logic from synthesis, 7,136 flops included        36,067  752,472       36,067  36,158  36,158  28,424
+Repair buffers (wires, fanout, ports)             9,917   115,358       9,917   9,851   17,506  14,429
+Hold buffers (delay cells)                        607     9,912         591     615     716     745
+Clock tree buffers                                3,787   66,509        3,787   3,928   3,929   3,406
+Clock gates                                       231     7,125         231     232     233     131
+Tie cells                                         899     6,525         899     899     899     871
+Antenna diodes                                    2,396   13,042        364     431     110     75
+Total                                             53,904  970,942       51,856  52,114  59,551  48,081
+================================================  ======  ============  ======  ======  ======  ======
 
 The logic alone is 36,067 cells against the estimate of 31,000. Release 1.1
 added about 7,700 logic cells, most of them the line buffer's two read
@@ -1479,12 +1513,14 @@ estimate is buffers: the die is 2.6 mm wide, the north pins' wires and the
 BIST buses run more than 600 um to the band and across it, and the kit's
 fanout limit of 8 binds every net. In release 1.2 the repair buffers fell
 from 17,506 to 9,851, since each repair stage no longer splits wires at
-300 um and the line buffer is placed compact (runs 025 and 027). The
-longer wires left more antenna violations at global route, which took 431
-diodes in release 1.2 and 364 in release 1.4. The estimate allowed 3,500
-cells for clock gates, buffers and repair, where the layout holds 15,789. The outline of release 1.0 is kept,
-and the final utilization, cells and macros over the core, is 61.1%
-(63.8% in release 1.1, 60.8% in release 1.0).
+300 um and the line buffer is placed compact (runs 025 and 027). Release
+1.5 gives every SRAM input and every cell input on the macros' read data a
+diode of its own (section 10.7): 2,107 of the 2,396 diodes, the rest added
+by ``repair_antennas`` on the routed wires. The estimate allowed 3,500
+cells for clock gates, buffers and repair, where the layout holds 17,837,
+the diodes among them. The outline of release 1.0 is kept,
+and the final utilization, cells and macros over the core, is 61.3%
+(61.1% in release 1.4, 63.8% in release 1.1, 60.8% in release 1.0).
 
 13 Power
 ========
@@ -1569,7 +1605,8 @@ chains below the leaf tap (run 032). With the taps of section 6.5, release
 against 1.35 mW in run 030. With idle at 12.0%, equal cost per pixel would
 give 78.7%. Release 1.3's fill added leakage alone (13.75 mW, run 036), and
 release 1.4's layout (run 043) gives 13.65 mW at full load, idle at 12.1%
-and half rate at 80.2%.
+and half rate at 80.2%. Release 1.5's layout (run 050), with its diodes,
+gives 13.67 mW at full load, idle at 12.1% and half rate at 80.2%.
 
 13.2 IR drop
 ------------
