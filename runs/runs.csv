@@ -61,7 +61,7 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 045_release14_bars,f9fe524 on run 043's build,release bars: SIGNOFF PASS (faults 14 of 14; record 20 of 20),0.710,0.000,0.100,0,0,2543239
 046_drc_deck,273c2d3's GDS (run 043),whole deck (make drc-deck): drc open on TM2.c only,not timed,not timed,not timed,0,TM2.c only (open),2543239
 047_release14_rebuild,f9fe524 (second build folder emptied),GDS and views; every database and view byte for byte runs 042 and 043 (GDS header dates aside),0.710 (not judged again),0.000,0.100 (not judged again),0,not judged again,2543239
-048_release14_antenna,84c4854 (second checkout; synthesis to clock tree shared with run 049),GDS; antenna_joined FAIL: 180 markers on 18 gates (16 SRAM inputs at 201 to 249),0.711 (routed; not judged),0.000,0.079 (routed; not judged),0,not judged,2543239
+048_release14_antenna,84c4854 (second checkout; synthesis to clock tree the same as run 049),GDS; antenna_joined FAIL: 180 markers on 18 gates (16 SRAM inputs at 201 to 249),0.711 (routed; not judged),0.000,0.079 (routed; not judged),0,not judged,2543239
 049_release15,2f99661 (emptied build on a new machine),GDS and views; 2100 diodes at the macros; antenna_joined PASS,0.381,0.000,0.101,0,0,2554619
 050_release15_record,0660a2d on run 049's build,SIGNOFF PASS (--record; faults 8 of 8) and every own script passed,0.381,0.000,0.101,0,0,2554619
 051_release15_bars,850d0a5 on run 049's build,release bars: SIGNOFF PASS (faults 15 of 15; record 20 of 20),0.381,0.000,0.101,0,0,2554619
